@@ -1,0 +1,124 @@
+=======================
+Scarp-FPE design review
+=======================
+
+The plan was reviewed against the requirements for ordinary operation, limits with errors and
+mode changes, and budgets, by working concrete cases through it. Each finding below holds a
+failing case of the plan as it stood, the fix that the plan now carries, and the test or run
+that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases in
+``tests/cases``). Findings 11 to 13 came from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The drain ran in lockstep with pass 1 of the next frame, so a single frame or the last
+       frame of a burst never came out, and a source slower than about 69,000 cycles a frame
+       pushed the latency past 86,000 cycles.
+     - high
+     - The drain starts 16,584 cycles after pass 4 starts, on its own. Pass 1 line ``r`` of
+       the next frame starts only after drain line ``r`` has started.
+     - bench runs ``single`` and ``gap`` (100,000-cycle gap), output and latency checked
+   * - 2
+     - With an unstalled source the next frame filled the input FIFO about 50,000 cycles before
+       its pass 1, so its latency from the first accepted beat was about 133,000 cycles.
+     - high
+     - Frame headers wait at the port until an admission window of 384 cycles before the
+       frame's earliest pass 1, one frame per opening.
+     - bench run ``workload``: ``latency_cycles`` of back-to-back frames, goal 86,000
+   * - 3
+     - One configuration set served two frames, so a configuration packet between frames
+       changed the middle and output chirps of the frame still in flight.
+     - high
+     - Staging, frame and drain sets, copied at packet end, pass 1 start and drain start.
+     - bench run ``config_change`` (every field changes between every two frames)
+   * - 4
+     - Fixed per-pass shifts left spread fields far below full scale (55 to 58 dB on a
+       random-phase image, an amplitude image and a plane wave), and a full-scale input
+       through the input chirp overflowed 16 bits.
+     - high
+     - Unscaled FFT, store shift of every pass from the largest line sum of magnitude
+       estimates, drain normalized by pass 4's largest magnitude, every rotation input at most
+       full scale.
+     - SNR table of the bit-true model ("Scarp-FPE numerics"); bench runs ``workload`` and
+       ``snr_corner``; ``snr_db`` goal
+   * - 5
+     - Packet bounds were known only by counting, so a core-only reset or a malformed packet
+       misaligned the parser and the sink for good.
+     - high
+     - Headers carry their length. ``stream_rx`` and ``stream_tx`` count packets in the stream
+       domain, discard the rest of a cut input packet and complete a cut output packet with
+       zeros and an aborted trailer. Short frames are stated as undetectable.
+     - bench runs ``reset_core_input``, ``reset_core_drain`` and ``packets`` (unknown type,
+       configuration packet inside a frame)
+   * - 6
+     - A synchronous reset did not reach flops behind a closed clock gate, so stale pipeline data
+       and queued pair writes survived a reset during a stall, and ``in_ready`` stayed high for
+       up to three stream edges after a core reset.
+     - high
+     - Reset ORed into every clock-gate enable, a 20 ns minimum pulse, each reset carried into
+       the other domain by its own synchronizer, ``in_ready`` and ``out_valid`` gated after the
+       port registers.
+     - bench runs ``reset_core_drain`` and ``reset_stream`` with ``in_valid`` high during a
+       long output stall, and a transfer in the first cycle after each reset
+   * - 7
+     - The core clock from the southwest corner did not close 350 ps with RVT cells (353 to
+       379 ps to sinks 380 to 430 um away), and gated flops arrived one gate delay after the
+       ungated macro pins, against the 80 ps skew.
+     - high
+     - LVT tree and gates on an M7 trunk to a central root, north bank row flipped, output FIFO
+       in the southeast, every sink within about 350 um, ungated branches padded by one gate
+       delay, a budget of about 280 ps.
+     - own insertion and skew report on the first clock tree, at SS (not yet run)
+   * - 8
+     - The pair write engine had no path for the 64 bits of the word that it must keep, and two
+       32-bit reads per pair lost about 1,000 slots a pass and overflowed the queue.
+     - medium
+     - Merge beside each bank from the bank's own read data, written in the cycle after the
+       read.
+     - schedule model test at the final L and G; queue assertion in every bench run
+   * - 9
+     - Choosing the FFT width to reach a cell count could add logic that no requirement needs.
+     - medium
+     - No change to the rule: the width is the stated sizing parameter, never below what 60 dB
+       with margin needs, and no other logic is added for size.
+     - first synthesis cell count and model SNR at the chosen width, in the run record
+   * - 10
+     - The cell area estimate (10,000 um\ :sup:`2`) was about 40% high, so the band between
+       the bank rows shrank to about 25 um and could not hold the 28 um delay-line macro
+       upright.
+     - medium
+     - Estimate corrected to about 6,000 um\ :sup:`2`, FFT and delay line west of the rows, the
+       band keeps only the hub.
+     - first floorplan from the first synthesis; own floorplan check in CI
+   * - 11
+     - A core-only reset asserted asynchronously into the stream domain dropped ``in_ready`` at
+       any point of a ``stream_clk`` cycle. The source could still sample it high while
+       ``stream_rx`` did not count the beat, so the next header was discarded and samples were
+       decoded as headers.
+     - high
+     - The core reset reaches the stream domain through a plain two-flop synchronizer, so the
+       port closes and the beat count stops on the same ``stream_clk`` edge. FIFO pointers never
+       move backwards, so the core logic can be reset at once.
+     - bench runs ``reset_core_input`` and ``reset_core_drain`` (framing after the reset)
+   * - 12
+     - Pass 1 streams its input, so its fixed store shift had to suit a full-scale plane-wave
+       row (7 bits). A one-pixel-wide vertical line at full scale was then stored at 256 and
+       held 55.9 dB.
+     - high
+     - The frame header carries a bound of the largest row sum of magnitudes, which sets pass
+       1's store shift. An understated bound saturates and is flagged in the trailer.
+     - SNR table row for the sparse line; bench run ``snr_corner``
+   * - 13
+     - A reset during a configuration packet left staging half old and half new, and the next
+       frame used it as complete.
+     - high
+     - The packet is collected in a receive buffer and copied to staging in one cycle at its
+       last beat. A reset discards the buffer and leaves staging whole.
+     - bench run ``packets`` (core reset inside a configuration packet, then a frame)
