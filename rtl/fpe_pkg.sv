@@ -1,7 +1,7 @@
 package fpe_pkg;
 
   // datapath widths
-  localparam int FFT_WIDTH = 16;
+  localparam int FFT_WIDTH = 18;
   localparam int SAMPLE_WIDTH = 16;
   localparam int PHASE_WIDTH = 40;
   localparam int FFT_OUT_WIDTH = FFT_WIDTH + 7;
@@ -16,9 +16,9 @@ package fpe_pkg;
   // unit latencies in core cycles, as built
   localparam int BANK_READ_LATENCY = 4;
   localparam int FIFO_READ_LATENCY = 1;
-  localparam int CHIRP_GEN_LATENCY = 20;
-  localparam int CHIRP_MUL_LATENCY = 4;
-  localparam int FFT_LATENCY = 140;
+  localparam int CHIRP_GEN_LATENCY = 17;
+  localparam int CHIRP_MUL_LATENCY = 5;
+  localparam int FFT_LATENCY = 141;
   localparam int BLOCK_SCALE_LATENCY = 2;
 
   // packet types

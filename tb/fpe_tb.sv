@@ -151,6 +151,9 @@ module fpe_tb;
         start = i;
       end
     end
+    // case files open with a comment line naming their generator
+    if (words.size() > 0 && words[0].len() >= 2 && words[0].substr(0, 1) == "//")
+      words.delete();
   endfunction
 
   function automatic bit read_beat(input string text, output logic [127:0] value);

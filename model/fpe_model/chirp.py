@@ -8,7 +8,7 @@ PHASE_MASK = (1 << PHASE_BITS) - 1
 CORDIC_STEPS = 16
 PHASOR_MAX = 32767
 
-CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -i) * 2 ** 20 / (2 * math.pi) + 0.5)) for i in range(CORDIC_STEPS)]
+CORDIC_ANGLES = [math.floor(math.atan(2.0**-i) * 2**20 / (2 * math.pi) + 0.5) for i in range(CORDIC_STEPS)]
 CORDIC_GAIN = math.prod((1 + 2.0 ** (-2 * i)) ** -0.5 for i in range(CORDIC_STEPS))
 CORDIC_X0 = int(math.floor(2 ** 17 * CORDIC_GAIN + 0.5))
 
@@ -66,8 +66,10 @@ def cordic(phase):
         x, y = np.where(up, x - y_shift, x + y_shift), np.where(up, y + x_shift, y - x_shift)
         z = np.where(up, z - angle, z + angle)
 
-    if max(np.abs(x).max(initial=0), np.abs(y).max(initial=0)) >= 1 << 19 or np.abs(z).max(initial=0) >= 1 << 20:
+    if np.abs(x).max(initial=0) >= 1 << 19 or np.abs(y).max(initial=0) >= 1 << 19:
         raise ArithmeticError("cordic register overflow")
+    if np.abs(z).max(initial=0) >= 1 << 20:
+        raise ArithmeticError("cordic angle overflow")
 
     c0 = np.clip((x + 2) >> 2, -PHASOR_MAX, PHASOR_MAX)
     s0 = np.clip((y + 2) >> 2, -PHASOR_MAX, PHASOR_MAX)

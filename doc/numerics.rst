@@ -1,0 +1,393 @@
+==================
+Scarp-FPE numerics
+==================
+
+Samples are held in the banks as 16-bit signed components, and each pass of a frame has one
+store shift. The FFT itself never scales: its input is FFT_WIDTH (W) bits wide and every stage
+adds one bit, so a line leaves the FFT at W + 7 bits. The store shift brings the results back
+to 16 bits. It is fixed before the pass's first store from a bound on the pass's outputs, the
+largest sum of magnitude estimates over the pass's input lines, so no store can overflow. The
+drain normalizes by the largest magnitude that pass 4 stored and applies the
+output chirp. The shifts of the four passes and the drain add up to the block exponent ``E`` in
+the output header, and ``output * 2^E`` approximates the double-precision result.
+
+.. list-table:: Scaling by pass
+   :header-rows: 1
+   :widths: 10 30 35 25
+
+   * - Pass
+     - FFT input
+     - Line sum ``S``
+     - Accumulators
+   * - 1
+     - input sample times input chirp
+     - row bound of the frame header
+     - one (row check)
+   * - 2
+     - pass 1 store
+     - largest column sum of the pass 1 stores
+     - 128, one per column
+   * - 3
+     - pass 2 store times middle chirp
+     - largest column sum of the pass 2 stores
+     - one and a running maximum
+   * - 4
+     - pass 3 store
+     - largest row sum of the pass 3 stores
+     - 128, one per row
+   * - drain
+     - pass 4 store times output chirp
+     - largest magnitude estimate ``Mx`` of the pass 4 stores
+     - one
+
+Arithmetic
+==========
+
+Every step below is bit-exact, and the RTL and the reference model must agree on every output
+bit. Values are two's complement integers, ``>>`` is an arithmetic (floor) shift, ``sat16``
+clamps to [-32767, 32767] and ``clog2(v)`` is the smallest ``n >= 0`` with ``2^n >= v``. The
+magnitude estimate is
+
+``mag_est(re, im) = max(|re|, |im|) + ceil(min(|re|, |im|) / 2)``
+
+which is never below the true magnitude and at most 1.118 times it. ``|-32768|`` is 32768, so
+the estimate fits 16 bits unsigned and never exceeds 49,152.
+
+Chirp generation
+----------------
+
+A chirp has five 40-bit fields: phase seed ``PS``, line increment seed ``LI``, line rate
+``LR``, sample increment seed ``SI`` and sample rate ``SR``. All accumulators are 40 bits and
+wrap modulo 2^40. At the start of a pass (the drain, for the output chirp) the line phase is
+loaded with ``PS`` and the line increment with ``LI``. At the first sample of a line the sample
+phase is loaded with the line phase and the sample increment with ``SI``, after which the line
+phase adds the line increment and the line increment adds ``LR``. At every later sample the
+phase adds the increment and the increment adds ``SR``. Sample ``j`` of line ``l`` therefore
+has the phase
+
+``phase(l, j) = PS + l*LI + LR*l*(l-1)/2 + j*SI + SR*j*(j-1)/2  (mod 2^40)``
+
+Line and sample follow the pass: in pass 1 and the drain the line is the row and the sample the
+column, in pass 3 the line is the column and the sample the row.
+
+Phase to phasor
+---------------
+
+The phasor approximates ``exp(+j * 2*pi * phase / 2^40)`` and is formed by a 16-step CORDIC in
+rotation mode on the top 20 phase bits. The quadrant is ``q = phase[39:38]``, and the angle
+register starts at ``z = phase[37:20]`` (21 bits signed, non-negative at the start). The
+rotation starts from ``x = 79594`` (``2^17`` times the CORDIC gain correction of 16 steps,
+rounded) and ``y = 0``. Step ``i`` (0 to 15) uses ``A_i = floor(atan(2^-i) * 2^20 / (2*pi) +
+0.5)``, which gives ``A_0 = 131072``:
+
+* if ``z >= 0``: ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``
+* otherwise: ``x, y, z = x + (y >> i), y - (x >> i), z + A_i``
+
+``x`` and ``y`` are 20-bit signed registers and never overflow. Then ``c0 = sat((x + 2) >> 2)``
+and ``s0 = sat((y + 2) >> 2)``, saturated to [-32767, 32767], and the quadrant gives ``(c, s)``
+as ``(c0, s0)``, ``(-s0, c0)``, ``(-c0, -s0)`` and ``(s0, -c0)`` for ``q`` = 0 to 3. Over all
+2^20 phase tops the angle error is below 1.2e-4 rad and the magnitude lies between 32,766.3
+and 32,770.0.
+
+Pre-FFT multiply
+----------------
+
+The sample ``x`` (16 bits) is multiplied by the phasor ``(c, s)`` and rounded to W bits:
+
+* ``re = (x_re*c - x_im*s + 2^(31-W)) >> (32-W)``
+* ``im = (x_re*s + x_im*c + 2^(31-W)) >> (32-W)``
+
+In passes 2 and 4 the multiplier is bypassed with ``c = 32768`` and ``s = 0`` exactly. One FFT
+input LSB is therefore ``2^(17-W)`` sample units. A full-scale sample has a magnitude of at
+most 46,341, which takes 0.7072 of the W-bit range, so the result always fits. For W below 17
+the multiply drops the lowest ``17 - W`` bits of every stored sample, which shows in the SNR
+table below.
+
+FFT
+---
+
+The FFT is an unscaled radix-2^2 decimation-in-frequency transform of 128 points, natural order
+in and bit-reversed order out. Butterflies are exact. Stage ``s`` (1 to 7) produces W + s
+bits, and only the three twiddle multiplications round. With ``x`` the 128 values of a line
+in input order, the stages run as follows::
+
+    for q in 0, 1, 2:
+        M = 128 >> 2q                         # block of 128, 32, 8
+        for every block at base B:
+            for n < M/2:                      # stage 2q+1
+                a, b = x[B+n], x[B+n+M/2]
+                x[B+n], x[B+n+M/2] = a + b, a - b
+            for h in 0, 1:                    # stage 2q+2
+                for n < M/4:
+                    a, b = x[B+h*M/2+n], x[B+h*M/2+n+M/4]
+                    if h == 1: b = -j*b       # (re, im) -> (im, -re)
+                    x[B+h*M/2+n], x[B+h*M/2+n+M/4] = a + b, a - b
+            for t = h*M/2 + g*M/4 + n in the block:
+                x[B+t] = twiddle(x[B+t], n*(h + 2g), M)
+    for even B:                               # stage 7
+        x[B], x[B+1] = x[B] + x[B+1], x[B] - x[B+1]
+    X[bitrev7(p)] = x[p]
+
+The twiddle for exponent ``m`` of a block of ``M`` has ``c = floor(32768*cos(2*pi*m/M) + 0.5)``
+and ``d = floor(-32768*sin(2*pi*m/M) + 0.5)`` (17 bits signed, +-32768 included). None of
+these values lies within 1e-6 of a rounding tie. The product is
+
+* ``re = (a*c - b*d + 2^14) >> 15``
+* ``im = (a*d + b*c + 2^14) >> 15``
+
+kept at the width of its input. Output position ``p`` of a line holds frequency
+``bitrev7(p)``, so positions ``2m`` and ``2m + 1`` hold ``k`` and ``k + 64`` with
+``k = bitrev7(2m) < 64``.
+
+Store
+-----
+
+Pass ``p`` stores with
+
+``st_p = max(0, clog2(S_p + 2048) + W - 32)``
+
+which lies between 0 and W - 9. ``S_1`` is the row bound of the frame header, or 128 x 49,152
+when the header gives 0. ``S_2`` to ``S_4`` are the largest line sums of ``mag_est`` over the
+lines that pass ``p`` reads, taken while pass ``p - 1`` stores. The stored component is
+``sat16((out + 2^(st-1)) >> st)``, or ``sat16(out)`` when ``st`` is 0. Pass 1 also sums the
+magnitude estimates of its own input rows, and a row sum above a non-zero header bound sets the
+bound-exceeded bit of the trailer. The stores of such a frame saturate. Pass 4 keeps ``Mx``, the
+largest ``mag_est`` of its stored values.
+
+Drain
+-----
+
+The drain shift ``dn`` is -1 when ``Mx`` exceeds 32,767, and otherwise the largest ``d`` from 0
+to 14 with ``Mx * 2^d <= 32767`` (14 when ``Mx`` is 0). With the stored sample ``s`` and the
+output chirp phasor ``(c, s)``:
+
+* ``out_re = sat16((s_re*c - s_im*s + 2^(14-dn)) >> (15-dn))``
+* ``out_im = sat16((s_re*s + s_im*c + 2^(14-dn)) >> (15-dn))``
+
+Block exponent
+--------------
+
+``E = st_1 + st_2 + st_3 + st_4 - 4*(W - 17) - dn``
+
+is sent as a signed 8-bit field in the output header. It lies between -18 and 33 for every
+legal W.
+
+Store shift bound
+=================
+
+The shift rule keeps every FFT output within ``2^(st+15)``, so a store never wraps and clamps
+by one LSB at most. Let a line hold the samples ``x_j`` with ``sum mag_est(x_j) <= S``. The
+CORDIC phasor magnitude is at most 1 + 6.1e-5 of 32,768 and a quantised twiddle at most
+1 + 1.5e-5, and each rounding adds at most 0.71 LSB of complex error. The pre-FFT rounding
+reaches an output through all 128 inputs, the rounding after stage 2 through 32 values, after
+stage 4 through 8 and after stage 6 through 2. Together this gives, in FFT output LSB,
+
+``|X_k| <= 2^(W-17) * S * (1 + 1.04e-4) + 121``
+
+The relative term is at most 654 sample units at the largest ``S`` of 128 x 49,152, which
+leaves at least 1,394 of the 2,048 units of margin, or 174 FFT LSB at W = 14 against the 121
+needed. Hence ``|X_k| <= 2^(W-17) * (S + 2048)``. With ``st = clog2(S + 2048) + W - 32``
+this is at most ``2^(W-17) * 2^clog2(S+2048) = 2^(st+15)``, and the rounded value lies in
+[-32768, 32768], which ``sat16`` clamps by one LSB at most. When the rule gives a negative
+shift and ``st`` is clamped to 0, the bound is below ``2^15`` already. The same argument
+bounds every stage: an FFT input is at most 0.7072 of the W-bit range, so stage ``s`` stays
+within W + s bits.
+
+The bound only assumes that the line sum ``S`` is not understated. An understated header bound
+is detected by the row check of pass 1 and flagged, and the line sums of passes 2 to 4 are
+exact.
+
+SNR against the reference
+=========================
+
+The reference is
+
+``Y = C3 .* F2( C2 .* F2( C1 .* x ) )``
+
+where ``F2`` is the unnormalized forward 2D DFT and ``Cn = exp(j*2*pi*phase_n(r, c) / 2^40)``
+are the chirps with the exact accumulator phases in double precision (``C2`` takes the column
+as its line). The SNR of a frame is ``10*log10( sum|Y|^2 / sum|out*2^E - Y|^2 )``.
+
+The table gives the lowest SNR of each input class over three chirp sets. Rates are given in
+units of 1/256 turn per sample squared, the rate at which a centred chirp reaches half a turn
+per sample at the ends of a 128-sample line. Every set also has random seeds and random low
+bits in every field, so the whole 40-bit range of the accumulators is used.
+
+.. list-table:: Chirp sets (line rate and sample rate)
+   :header-rows: 1
+
+   * - Set
+     - Input chirp
+     - Middle chirp
+     - Output chirp
+   * - near
+     - 0.8, 0.8
+     - -0.5, -0.5
+     - 0.3, 0.3
+   * - far
+     - -0.6, -0.6 (with tilt)
+     - 0.9, 0.9
+     - -0.45, -0.45
+   * - anisotropic
+     - 0.95, 0.6 (with tilt)
+     - 0.5, -0.7
+     - 0.45, -0.2
+
+The inputs are full scale. The random-phase image is a synthetic picture (disc, ring, bars and
+a ramp) with uniformly random phase, and the amplitude image is the same picture with zero
+phase. The plane waves have non-integer frequencies. The focusing hologram is the field that the
+chirp set focuses onto one output sample. Its phase is that of a lens, and its amplitude follows
+the discrete chirp transform. The phase-only hologram keeps that phase at constant amplitude.
+The corner frames hold +-32767 in both components of every sample (random signs and three
+constant sign patterns), and the vertical line holds 32767 in both components, or -32767 and
+32767, in one column and zero elsewhere. Every frame carries its exact row bound.
+
+=============================  ======  ======  ======  ======  ======
+Input                          W = 14  W = 15  W = 16  W = 17  W = 18
+=============================  ======  ======  ======  ======  ======
+random-phase image               51.9    57.2    61.5    67.2    67.9
+amplitude image                  47.1    52.6    57.1    63.5    64.5
+plane wave                       45.8    51.2    55.8    61.3    62.6
+focusing hologram                45.5    52.4    62.9    81.2    82.0
+focusing hologram, phase only    35.0    40.3    44.7    49.0    49.9
+full-scale corners               46.3    51.8    56.2    62.9    63.9
+full-scale vertical line         49.9    55.3    59.6    64.5    65.2
+=============================  ======  ======  ======  ======  ======
+
+No width from 14 to 18 holds 60 dB with 6 dB of margin on every class. W = 17 is the smallest
+width that holds 60 dB on every class except the phase-only hologram, with 1.3 dB of margin on
+the plane wave. W = 16 misses 60 dB on the amplitude image, the plane wave, the corners and the
+vertical line. A width above 17 gains about 1 dB, because the error is then set by the 16-bit
+stores and not by the FFT.
+
+The store rule costs most of the margin. The line sum is the coherent worst case, and a line
+whose values are spread in phase, as every chirped line is, reaches only about 1/sqrt(128) of
+it. Such lines are stored about 3.5 bits below full scale in every pass.
+
+The phase-only hologram does not reach 60 dB at any width. It focuses only part of its energy
+into the spot (``model/snr_table.py --focus`` prints the share for each chirp set), and the
+rest is spread thinly over the field. The spot sets the exponent of pass 4 and of the drain, so
+the other 16,383 samples carry the rounding noise of one LSB step (1/6 LSB^2 a sample). With the
+spot at full scale this limits the SNR to ``10*log10(6 * 32767^2 / 16384)``, or 56 dB, whatever
+the width. The complex hologram escapes this limit because its background rounds to zero in
+pass 4, which leaves a single non-zero output sample.
+
+A frame sent without a row bound is stored in pass 1 with the largest shift, W - 9. This suits
+full-scale rows but stores pass 1 one bit lower for every halving of the true largest row sum.
+
+The table is printed by ``python3 model/snr_table.py``, which runs the bit-true model of
+``model/fpe_model`` at every width.
+
+Pair write schedule
+===================
+
+The schedule model (``model/fpe_model/schedule.py``) follows every bank access of a frame, cycle
+by cycle: pass 1 writing from the input FIFO, passes 2 to 4 reading and writing the banks, and
+the drain reading them while pass 1 of the next frame writes behind it. It uses the bank map and
+the pair write engine of "Scarp-FPE design plan". The store of output position ``p`` of a line
+comes L + ``p`` cycles after the line's first read, and a pair can be issued from the cycle
+after its second store. Every slot carries the number of the pass that last wrote it, and every
+pass and drain read checks that number. A pair written after the next pass reads it, or a slot
+rewritten by the next frame before the drain reads it, therefore stops the model.
+
+.. list-table:: Pair queue, L from 150 to 190, G = 200
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Runs
+     - Waiting at an arrival
+     - Held in one cycle
+     - Longest wait (cycles)
+   * - next pass 1 started 0 to 1,000 cycles after the drain, no waits between lines
+     - 3
+     - 4
+     - 6
+   * - random waits between the lines of pass 1, the drain and the next pass 1
+     - 4
+     - 5
+     - 8
+   * - drain waiting two cycles before every line
+     - 7
+     - 8
+     - 14
+
+No run found a hazard, and the eight-entry queue never overflowed. The last row shows that the
+queue has no margin left. A drain that waits two cycles before each line, as it does behind a
+sink slightly slower than the drain, leaves seven pairs waiting when the next pair arrives at 21
+of the 41 latencies (L = 162 among them), and the queue is then full for a cycle. The RTL
+assertion on a full queue must therefore stay in every bench run.
+
+The queue fills in groups. Four consecutive pairs of a line share ``k[3:0]`` and so their bank,
+and a bank takes one pair every two cycles, the rate at which pairs arrive. A read of that bank
+during a group delays the rest of the group, and the delay is recovered only where the next
+group starts on another bank. Waits between drain lines move the drain reads against the groups
+so that the same loss recurs on every line.
+
+``python3 model/schedule_sweep.py`` runs all three sets (about five minutes). The waits of the last
+row are scanned with a reduced model of the drain phase alone, which the unit tests hold to the
+full model on one case.
+
+Model and test cases
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Result
+   * - ``python3 -m pytest model/tests``
+     - unit tests of the model (FFT against numpy, CORDIC bound, store bound, bank map, stream
+       parser, schedule)
+   * - ``python3 model/snr_table.py``
+     - the SNR table above
+   * - ``python3 model/schedule_sweep.py``
+     - the schedule figures above
+   * - ``python3 model/gen_cases.py``
+     - the testbench cases in ``tests/cases`` at the FFT_WIDTH of ``rtl/fpe_pkg.sv``
+
+The stream model in ``model/fpe_model/stream.py`` takes input beats and returns the expected
+output packets. It splits packets by their header length, skips unknown packets and counts
+them, commits a configuration at its last beat and runs each frame with the configuration in
+staging when its header arrives. The pass cycle fields of a trailer depend on timing and are
+masked in the expected output. Resets are handled at packet level only. After a core reset the
+rest of the input packet in progress is dropped, and after a stream reset the next beat is
+taken as a header. What a reset does to an output packet in flight depends on timing and is
+written into the case that causes it.
+
+.. list-table:: Test cases
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Content
+   * - ``workload``
+     - one configuration, then a random-phase image, an amplitude image and a focusing hologram
+       back to back, SNR on all three
+   * - ``single``
+     - one plane wave without a row bound, SNR measured
+   * - ``gap``
+     - two frames 40,000 idle stream cycles apart
+   * - ``config_change``
+     - three frames, each after a configuration that changes all 15 chirp fields and both pitch
+       codes. The last frame understates its row bound, so its trailer flags it
+   * - ``stalls``
+     - two frames, for source and sink stalls added by the testbench
+   * - ``reset_core_input``
+     - core reset after 1,000 sample beats of frame A, the rest of A is discarded and only
+       frame B is returned
+   * - ``reset_core_drain``
+     - core reset after 2,000 output beats of frame A, which is completed with zero samples and
+       an aborted trailer, then frame B, whose header is presented right after the reset
+   * - ``reset_stream``
+     - stream reset after 500 sample beats of frame A, whose remaining zero beats are decoded
+       as unknown headers of length 0, then a new configuration and frame B
+   * - ``packets``
+     - an unknown packet, a configuration packet inside a frame (taken as samples, and the
+       frame's last eight zero beats decoded as unknown headers), a core reset inside a
+       configuration packet, then a frame that uses the previous complete configuration
+   * - ``snr_corner``
+     - a full-scale corner frame and a full-scale vertical line, SNR on both
+
+Every case file starts with a comment line beginning with ``//``. ``case.txt`` also gives
+``errors``, the number of unknown packet headers that the case sends.
