@@ -249,8 +249,13 @@ module seq_drain
   end
 
   always_ff @(posedge clk) begin
-    if (mul_out_valid && (pack_index != 2'd3)) begin
-      pack_hold[32*pack_index +: 32] <= {mul_out_re, mul_out_im};
+    if (mul_out_valid) begin
+      case (pack_index)
+        2'd0: pack_hold[31:0] <= {mul_out_re, mul_out_im};
+        2'd1: pack_hold[63:32] <= {mul_out_re, mul_out_im};
+        2'd2: pack_hold[95:64] <= {mul_out_re, mul_out_im};
+        default: ;
+      endcase
     end
   end
 
