@@ -1,0 +1,36 @@
+module chirp_cordic_stage
+  import fpe_pkg::*;
+#(
+  parameter int                 ITERATION = 1,
+  parameter logic signed [20:0] ANGLE = '0
+) (
+  input  logic               clk,
+  input  logic signed [19:0] x_in,
+  input  logic signed [19:0] y_in,
+  input  logic signed [20:0] z_in,
+  input  logic [1:0]         quadrant_in,
+  output logic signed [19:0] x_out,
+  output logic signed [19:0] y_out,
+  output logic signed [20:0] z_out,
+  output logic [1:0]         quadrant_out
+);
+
+  logic               up;
+  logic               down;
+  logic signed [19:0] x_shift;
+  logic signed [19:0] y_shift;
+
+  // rotate up while the residual angle is not negative
+  assign up = ~z_in[20];
+  assign down = z_in[20];
+  assign x_shift = x_in >>> ITERATION;
+  assign y_shift = y_in >>> ITERATION;
+
+  always_ff @(posedge clk) begin
+    x_out <= x_in + (y_shift ^ {20{up}}) + 20'(up);
+    y_out <= y_in + (x_shift ^ {20{down}}) + 20'(down);
+    z_out <= up ? z_in - ANGLE : z_in + ANGLE;
+    quadrant_out <= quadrant_in;
+  end
+
+endmodule
