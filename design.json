@@ -83,7 +83,8 @@
       "+case=reset_core_drain",
       "+case=reset_stream",
       "+case=packets",
-      "+case=snr_corner"
+      "+case=snr_corner",
+      "+case=store_shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from fpe_model import content  # noqa: E402
+from fpe_model.engine import LINE, SUM_MARGIN, clog2, run_frame, store_shift  # noqa: E402
 from fpe_model.packets import (  # noqa: E402
     BEAT_MASK,
     FRAME_BEATS,
@@ -60,6 +61,75 @@ def frame(number, field, bound=None):
     if bound is None:
         bound = content.row_bound(re, im)
     return frame_packet(number, re, im, bound)
+
+
+def sparse_points():
+    re = np.zeros((LINE, LINE), dtype=np.int64)
+    im = np.zeros((LINE, LINE), dtype=np.int64)
+    for (row, column), value in (((37, 90), 3 - 2j), ((5, 17), -4 + 1j), ((100, 64), 2 + 5j), ((64, 3), -1 - 1j)):
+        re[row, column] = int(value.real)
+        im[row, column] = int(value.imag)
+    return re, im
+
+
+def shift_step(line_sum, width):
+    """Line sum S nearest line_sum at which the store shift rises by one from S to S + 1."""
+    bits = max(clog2(line_sum + SUM_MARGIN), 33 - width)
+    steps = [(1 << n) - SUM_MARGIN for n in (bits - 1, bits)]
+    return min(steps, key=lambda step: abs(step - line_sum))
+
+
+def step_frame(config, width, bound):
+    """Random-phase picture in a row band whose S_2 and S_4 sit exactly on store shift steps.
+
+    S_2 and S_4 are the sums kept in the 128 line accumulators of block_scale. The amplitude is
+    set by bisection on S_2, then single samples are nudged by a few LSB until S_2 and S_4 both
+    land on their steps.
+    """
+    rng = np.random.default_rng(11)
+    rows = np.arange(LINE)[:, None]
+    # with this band width S_4 comes within a few hundred of a step once S_2 is on one
+    field = content.picture() * np.exp(-(((rows - 64) / 25.5) ** 2))
+    field = field * np.exp(2j * np.pi * rng.random((LINE, LINE)))
+    field /= np.abs(field).max()
+
+    def sums(re, im):
+        return run_frame(re, im, config, width, bound).line_sums
+
+    # amplitude
+    start = 75.0
+    target_2 = shift_step(sums(*content.quantize(start * field))[1], width)
+    low, high = 1.0, 4 * start
+    for _ in range(30):
+        middle = (low + high) / 2
+        if sums(*content.quantize(middle * field))[1] > target_2:
+            high = middle
+        else:
+            low = middle
+    re, im = content.quantize(low * field)
+    line_sums = sums(re, im)
+    target_4 = shift_step(line_sums[3], width)
+
+    # nudges
+    def miss(line_sums):
+        return 4 * abs(line_sums[1] - target_2) + abs(line_sums[3] - target_4)
+
+    cost = miss(line_sums)
+    places = np.argwhere(np.abs(re) + np.abs(im) > 0)
+    for _ in range(4000):
+        if cost == 0:
+            break
+        row, column = places[rng.integers(len(places))]
+        part = re if rng.random() < 0.5 else im
+        old = part[row, column]
+        part[row, column] = old + int(rng.choice([-1, 1])) * int(rng.integers(1, 4))
+        trial = miss(sums(re, im))
+        if trial <= cost:
+            cost = trial
+        else:
+            part[row, column] = old
+    assert cost == 0, "store shift steps not reached"
+    return re, im
 
 
 def beat_text(value, mask=BEAT_MASK):
@@ -168,14 +238,16 @@ def build_cases(width):
     cases.append(case)
 
     case = Case("reset_core_drain", width, near,
-                "core reset after 2000 output beats of frame A, then frame B")
+                "frame A complete, core reset after 2000 output beats of frame B, then frame C")
     case.send(frame(0x0700, content.plane_wave()))
-    case.directive("wait_output 2000")
+    case.collect()
+    case.send(frame(0x0701, content.amplitude_image()))
+    case.directive(f"wait_output {len(case.expected) + 2000}")
     case.directive("reset core")
-    drained = case.model.outputs[0].beats()[:2000]
+    drained = case.model.outputs[1].beats()[:2000]
     case.add(drained + [(0, BEAT_MASK)] * (FRAME_BEATS + 1 - len(drained)) + [(aborted_trailer(), BEAT_MASK)])
-    case.seen = 1
-    case.send(frame(0x0701, content.random_phase_image(rng)))
+    case.seen = 2
+    case.send(frame(0x0702, content.random_phase_image(rng)))
     case.collect()
     cases.append(case)
 
@@ -219,6 +291,24 @@ def build_cases(width):
     case.send(frame(0x0A00, content.corner_random(rng)))
     case.send(frame(0x0A01, content.vertical_line()))
     case.collect(snr=True)
+    cases.append(case)
+
+    case = Case("store_shift", width, near,
+                "sparse low-amplitude frame, then a frame whose line sums sit on store shift steps")
+    re, im = sparse_points()
+    case.send(frame(0x0B00, (re, im)))
+    # the largest bound that still stores pass 1 unshifted
+    bound = (1 << (32 - width)) - SUM_MARGIN
+    re, im = step_frame(near, width, bound)
+    case.send(frame(0x0B01, (re, im), bound))
+    case.collect()
+    low, steps = (output.result for output in case.model.outputs)
+    # passes 1 to 3 of the sparse frame clamp a negative shift to 0
+    assert max(low.line_sums[:3]) + SUM_MARGIN <= 1 << (31 - width)
+    assert not steps.bound_exceeded
+    # one flipped bit 6 in a line sum must move its store shift
+    for line_sum in (steps.line_sums[0], steps.line_sums[1], steps.line_sums[3]):
+        assert store_shift(line_sum ^ 64, width) != store_shift(line_sum, width)
     cases.append(case)
     return cases
 
