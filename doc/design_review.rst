@@ -6,7 +6,8 @@ The plan was reviewed against the requirements for ordinary operation, limits wi
 mode changes, and budgets, by working concrete cases through it. Each finding below holds a
 failing case of the plan as it stood, the fix that the plan now carries, and the test or run
 that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases in
-``tests/cases``). Findings 11 to 13 came from a second reading of the plan and the requirements.
+``tests/cases``). Findings 11 to 13 came from a second reading of the plan and the requirements, and finding
+14 from the schedule model of the bank accesses.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,17 @@ that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases i
      - The packet is collected in a receive buffer and copied to staging in one cycle at its
        last beat. A reset discards the buffer and leaves staging whole.
      - bench run ``packets`` (core reset inside a configuration packet, then a frame)
+   * - 14
+     - With bank ``a[3:0] ^ b[3:0]``, pairs ``4j`` to ``4j+3`` of a line share ``k[3:0]`` and so
+       one bank, which takes a pair every two cycles, their arrival rate. A drain that waits two
+       cycles before every line (a sink slightly slower than the drain) left seven pairs waiting
+       when the next arrived, which fills the eight-entry queue, at every latency from 150 to
+       190 (L = 162 among them). A next pass 1 that started 800 or more cycles behind a drain
+       waiting one or two cycles never caught up with it and overflowed the queue, which loses
+       pair writes.
+     - high
+     - Bank ``a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00}`` for reads and pair writes, address
+       unchanged. The four pairs go to four banks, and at most three pairs wait at an arrival.
+     - model test ``test_two_cycle_drain_waits_keep_the_queue_short`` and the drain wait tests
+       beside it (waits of 1 to 40 cycles a line), the schedule sweep
+       (``python3 model/schedule_sweep.py``) and the queue assertion in every bench run

@@ -254,11 +254,13 @@ full-scale corners               46.3    51.8    56.2    62.9    63.9
 full-scale vertical line         49.9    55.3    59.6    64.5    65.2
 =============================  ======  ======  ======  ======  ======
 
-No width from 14 to 18 holds 60 dB with 6 dB of margin on every class. W = 17 is the smallest
-width that holds 60 dB on every class except the phase-only hologram, with 1.3 dB of margin on
-the plane wave. W = 16 misses 60 dB on the amplitude image, the plane wave, the corners and the
-vertical line. A width above 17 gains about 1 dB, because the error is then set by the 16-bit
-stores and not by the FFT.
+FFT_WIDTH is 18. The width is set to come nearest the planned 50,000 cells without falling
+below the width that holds 60 dB with margin on every required class (the random-phase and
+amplitude images, the plane wave, the focusing hologram and the full-scale corners), and the
+margin is taken as at least 2 dB, to cover chirp sets beyond the three of the table. W = 17
+holds 60 dB with 1.3 dB to spare on the plane wave, and W = 18 with 2.6 dB. The first synthesis
+already exceeds 50,000 cells at W = 16, so the SNR rule alone sets the width. A width above 17
+gains only about 1 dB, because the error is then set by the 16-bit stores and not by the FFT.
 
 The store rule costs most of the margin. The line sum is the coherent worst case, and a line
 whose values are spread in phase, as every chirped line is, reaches only about 1/sqrt(128) of
@@ -290,42 +292,75 @@ after its second store. Every slot carries the number of the pass that last wrot
 pass and drain read checks that number. A pair written after the next pass reads it, or a slot
 rewritten by the next frame before the drain reads it, therefore stops the model.
 
+The sweep covers L from 150 to 190 at G = 200. In the full runs the next pass 1 may start 0, 1,
+2, 3, 5, 13, 64, 128, 129, 384 or 1,000 cycles after the drain's first read, and the random
+waits take four seeds per latency. The drains that wait a fixed number of cycles before every
+line are also scanned with a reduced model of the drain phase, at every offset from 0 to 255
+and from 256 up to 128 x (wait + 8) cycles in steps of 13.
+
 .. list-table:: Pair queue, L from 150 to 190, G = 200
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Runs
      - Waiting at an arrival
      - Held in one cycle
      - Longest wait (cycles)
-   * - next pass 1 started 0 to 1,000 cycles after the drain, no waits between lines
+     - Waiting at an arrival, bank ``a[3:0] ^ b[3:0]``
+   * - no waits between lines
+     - 2
+     - 3
+     - 5
+     - 3
+   * - random waits between the lines of pass 1, the drain and the next pass 1
      - 3
      - 4
      - 6
-   * - random waits between the lines of pass 1, the drain and the next pass 1
      - 4
-     - 5
-     - 8
-   * - drain waiting two cycles before every line
-     - 7
-     - 8
-     - 14
+   * - drain waiting 1 cycle before every line
+     - 3
+     - 4
+     - 6
+     - 62
+   * - drain waiting 2 cycles before every line
+     - 2
+     - 3
+     - 4
+     - 120
+   * - drain waiting 3 cycles before every line
+     - 2
+     - 3
+     - 4
+     - 3
+   * - drain waiting 10 cycles before every line
+     - 2
+     - 3
+     - 4
+     - 3
+   * - drain waiting 40 cycles before every line
+     - 2
+     - 3
+     - 4
+     - 3
 
-No run found a hazard, and the eight-entry queue never overflowed. The last row shows that the
-queue has no margin left. A drain that waits two cycles before each line, as it does behind a
-sink slightly slower than the drain, leaves seven pairs waiting when the next pair arrives at 21
-of the 41 latencies (L = 162 among them), and the queue is then full for a cycle. The RTL
-assertion on a full queue must therefore stay in every bench run.
+No run found a hazard, and at most three pairs were waiting when a pair arrived, so the
+eight-entry queue keeps a margin of four. The RTL assertion on a full queue stays in every bench
+run.
 
-The queue fills in groups. Four consecutive pairs of a line share ``k[3:0]`` and so their bank,
-and a bank takes one pair every two cycles, the rate at which pairs arrive. A read of that bank
-during a group delays the rest of the group, and the delay is recovered only where the next
-group starts on another bank. Waits between drain lines move the drain reads against the groups
-so that the same loss recurs on every line.
+The upper bank bits carry ``a[5:4] ^ b[5:4]`` because of the last column. Pairs ``4j`` to
+``4j+3`` of a line share ``k[3:0]``. With ``a[3:0] ^ b[3:0]`` alone they share a bank, which
+takes one pair every two cycles, the rate at which they arrive, so a read of that bank during the
+group is made up only where the next group starts on another bank. Waits between drain lines
+move the drain reads against the groups so that the loss recurs on every line. A drain waiting
+two cycles before every line then left seven pairs waiting at an arrival, a full queue, at every
+latency. A next pass 1 that starts about 800 cycles or more after a drain waiting one or two
+cycles never catches up with it, and the losses add up over the frame to an overflow (120 pairs
+waiting at L = 151). With the four pairs in four banks the engine can issue in consecutive
+cycles, and a conflict is made up within the group.
 
-``python3 model/schedule_sweep.py`` runs all three sets (about five minutes). The waits of the last
-row are scanned with a reduced model of the drain phase alone, which the unit tests hold to the
-full model on one case.
+``python3 model/schedule_sweep.py`` runs every set, in about 20 minutes with two processes
+(``-j 2``). The reduced model of the drain phase is held to the full model on one case by the
+unit tests.
 
 Model and test cases
 ====================

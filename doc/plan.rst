@@ -228,17 +228,19 @@ Each bank word holds a 2 x 2 block of the frame: rows ``a`` and ``a+64``, column
    * - ``a``, ``b``
      - ``y[5:0]``, ``x[5:0]``
    * - bank
-     - ``a[3:0] ^ b[3:0]``
+     - ``a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00}``
    * - address
      - ``{a[5:0], b[5:4]}``
    * - slot (word bits ``32*slot+31 : 32*slot``)
      - ``{y[6], x[6]}``
 
-Every row and every column touches each bank exactly eight times in 128 consecutive reads, so a
-pass reads a different bank on each of 16 consecutive cycles. A read takes one word. The pair
-select (``y[6]``) and the sample select (``x[6]``) beside each bank and the one-hot 16:1 bank
-select at the hub follow in the same cycle into the read register, one cycle after the macro
-read.
+The map is a bijection, because the address fixes ``a`` and ``b[5:4]`` and the bank then fixes
+``b[3:0]``. Every row and every column touches each bank eight times in its 128 reads, and each
+aligned group of 16 reads (positions ``16g`` to ``16g+15``) touches every bank once. The term
+``a[5:4] ^ b[5:4]`` in the two upper bank bits serves the pair writes (see below). A read takes
+one word. The pair select (``y[6]``) and the sample select (``x[6]``) beside each bank and the
+one-hot 16:1 bank select at the hub follow in the same cycle into the read register, one cycle
+after the macro read.
 
 Pair write engine
 -----------------
@@ -250,10 +252,17 @@ not being written in cycle ``m``. In cycle ``m+1`` the word is written: the new 
 two slots and the bank's own read data feeds the two kept slots through a 2:1 select beside the
 bank. Pass and drain reads always win a bank, and at most one pair is issued a cycle. The kept
 slots belong to line ``r+64`` or ``r-64`` (or ``c+64``, ``c-64``), which is either not yet
-read or already rewritten. A schedule model of whole frames with this map (all passes, the
-drain at every offset ahead of pass 1, L from 150 to 190, G of 200) bounds the queue, and an
-assertion in the RTL fires if a pair arrives at a full queue. The model's figures are in
-"Scarp-FPE numerics" (schedule model).
+read or already rewritten.
+
+Pairs arrive every two cycles, and pairs ``4j`` to ``4j+3`` of a line share ``k[3:0]`` and
+differ in ``k[5:4]``. The upper bank bits place these four pairs in four banks, so the engine
+can issue them in consecutive cycles and makes up a read conflict at twice the arrival rate.
+With ``a[3:0] ^ b[3:0]`` alone they would share one bank, which takes one pair every two cycles,
+and a drain that waits between lines would fill the queue. A schedule model of whole
+frames with this map (all passes, the drain at every offset ahead of pass 1 and waiting up to 40
+cycles before each line, L from 150 to 190, G of 200) never finds more than three pairs waiting
+when a pair arrives. An assertion in the RTL fires if a pair arrives at a full queue. The
+model's figures are in "Scarp-FPE numerics" (pair write schedule).
 
 Numeric scaling
 ===============

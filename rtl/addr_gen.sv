@@ -53,6 +53,12 @@ module addr_gen
   logic [5:0]  frequency;
   logic        pair_ready;
 
+  // Bits [5:4] of the word are folded into bank[3:2]. The four pairs of a line that share
+  // k[3:0] then go to four banks, which keeps the pair queue short when the drain waits.
+  function automatic logic [3:0] word_bank(input logic [5:0] a, input logic [5:0] b);
+    return a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00};
+  endfunction
+
   // read line and position
   assign kind_by_column = (rd_kind == KIND_PASS2) || (rd_kind == KIND_PASS3);
   assign by_column = rd_start ? kind_by_column : read_by_column;
@@ -90,7 +96,7 @@ module addr_gen
   end
 
   always_ff @(posedge clk) begin
-    rd_bank <= read_row[3:0] ^ read_column[3:0];
+    rd_bank <= word_bank(read_row[5:0], read_column[5:0]);
     rd_addr <= {read_row[5:0], read_column[5:4]};
     rd_slot <= {read_row[6], read_column[6]};
   end
@@ -133,7 +139,7 @@ module addr_gen
   end
 
   always_ff @(posedge clk) begin
-    pair_bank <= store_line[3:0] ^ frequency[3:0];
+    pair_bank <= word_bank(store_line[5:0], frequency);
     if (store_by_column_now == DIR_COLUMN) begin
       pair_addr <= {frequency, store_line[5:4]};
       pair_slot_en <= store_line[6] ? 4'b1010 : 4'b0101;

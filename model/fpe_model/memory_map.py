@@ -4,7 +4,9 @@ SLOTS = 4
 
 
 def bank(row, column):
-    return ((row & 63) ^ (column & 63)) & 15
+    a = row & 63
+    b = column & 63
+    return (a ^ b ^ (((a ^ b) >> 4) << 2)) & 15
 
 
 def address(row, column):

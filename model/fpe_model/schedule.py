@@ -1,4 +1,5 @@
 from dataclasses import dataclass
+from functools import lru_cache
 
 import numpy as np
 
@@ -171,10 +172,16 @@ def simulate(latency, gap=200, offset=0, pass1_waits=None, drain_waits=None, nex
     return ScheduleResult(latency, gap, offset, max_queue, max_held, max_wait, len(arrivals), end)
 
 
-def drain_queue(latency, offset, drain_waits, next_waits=None, bank_of=bank):
-    """Pairs waiting at an arrival and longest wait while the next pass 1 writes beside the drain.
+@lru_cache(maxsize=4)
+def bank_table(bank_of):
+    return tuple([bank_of(row, column) for column in range(LINE)] for row in range(LINE))
 
-    A reduced form of simulate for this phase alone, without tags, fast enough to scan waits.
+
+def drain_queue(latency, offset, drain_waits, next_waits=None, bank_of=bank):
+    """Pairs waiting at an arrival, pairs held in one cycle and longest wait while the next pass 1
+    writes beside the drain.
+
+    A reduced form of simulate for this phase alone, without tags, fast enough to scan offsets.
     """
     next_waits = next_waits or [0] * LINE
     drain = line_starts(0, drain_waits)
@@ -185,48 +192,86 @@ def drain_queue(latency, offset, drain_waits, next_waits=None, bank_of=bank):
         starts.append(t)
         t += LINE
     end = max(starts[-1] + latency, drain[-1]) + 2 * LINE
+    table = bank_table(bank_of)
     read_bank = [-1] * (end + 1)
     for line, start in enumerate(drain):
-        for j in range(LINE):
-            read_bank[start + j] = bank_of(line, j)
-    arrivals = sorted(
-        (start + latency + 2 * m + 2, bank_of(line, k))
+        read_bank[start:start + LINE] = table[line]
+    arrivals = [
+        (start + latency + 2 * m + 2, table[line][k])
         for line, start in enumerate(starts)
         for m, k in enumerate(PAIR_POSITIONS)
-    )
+    ]
+    arrivals.sort()
+    arrivals.append((end, -1))
     queue = []
     next_arrival = 0
     write_bank = -1
     worst = 0
+    held = 0
     longest = 0
-    for t in range(end):
+    t = 0
+    while t < end:
+        # skip idle cycles
+        if not queue and write_bank < 0:
+            t = max(t, arrivals[next_arrival][0])
+            if t >= end:
+                break
         issued = -1
-        while next_arrival < len(arrivals) and arrivals[next_arrival][0] == t:
+        while arrivals[next_arrival][0] == t:
             worst = max(worst, len(queue))
             queue.append(arrivals[next_arrival])
             next_arrival += 1
+        held = max(held, len(queue))
         if queue and queue[0][1] not in (read_bank[t], read_bank[t + 1], write_bank):
             arrival, issued = queue.pop(0)
             longest = max(longest, t - arrival)
         write_bank = issued
-    return worst, longest
+        t += 1
+    return worst, held, longest
 
 
-def sweep(latencies=range(150, 191), offsets=(0, 1, 2, 3, 5, 13, 64, 128, 129, 384, 1000), gap=200, seeds=2):
-    """Full runs at every latency and offset, then with random line waits of pass 1, the drain and
-    the next pass 1, then a scan of drains that wait two cycles before every line."""
-    steady = []
-    waited = []
-    scan = []
-    for latency in latencies:
-        for offset in offsets:
-            steady.append(simulate(latency, gap, offset))
-        for seed in range(seeds):
-            rng = np.random.default_rng(seed * 1000 + latency)
-            waits = [[int(w) for w in rng.choice([0, 0, 0, 1, 2, 3, 7, 40], LINE)] for _ in range(3)]
-            waited.append(simulate(latency, gap, int(rng.integers(0, 300)), *waits))
-        for first in (0, 24):
-            for offset in range(0, LINE, 2):
-                depth, wait = drain_queue(latency, offset, [first] + [2] * (LINE - 1))
-                scan.append((depth, latency, first, offset, wait))
-    return steady, waited, scan
+SWEEP_LATENCIES = range(150, 191)
+SWEEP_OFFSETS = (0, 1, 2, 3, 5, 13, 64, 128, 129, 384, 1000)
+SWEEP_DRAIN_WAITS = (1, 2, 3, 10, 40)
+
+
+def scan_offsets(wait):
+    # A late pass 1 closes on the drain by wait cycles a line and so meets many phases in one
+    # frame. Past 2 * LINE a step of 13, prime to the 16-cycle bank pattern, saves time.
+    return list(range(0, 2 * LINE)) + list(range(2 * LINE, LINE * (wait + 8), 13))
+
+
+def sweep(latency, gap=200, seeds=4, bank_of=bank, queue_size=QUEUE_SIZE):
+    """Every run pattern at one latency, as (pattern, result) items.
+
+    Full runs cover the offsets of SWEEP_OFFSETS without waits, random waits between the lines of
+    pass 1, the drain and the next pass 1, and drains that wait a fixed number of cycles before
+    every line. The drain waits are then scanned over the offsets of scan_offsets with the
+    reduced model. A queue_size above QUEUE_SIZE measures how far a map overflows the queue.
+    """
+    runs = []
+    for offset in SWEEP_OFFSETS:
+        result = simulate(latency, gap, offset, queue_size=queue_size, bank_of=bank_of)
+        runs.append(("no waits", result))
+
+    for seed in range(seeds):
+        rng = np.random.default_rng(seed * 1000 + latency)
+        waits = [[int(w) for w in rng.choice([0, 0, 0, 1, 2, 3, 7, 40], LINE)] for _ in range(3)]
+        offset = int(rng.integers(0, 300))
+        result = simulate(latency, gap, offset, *waits, queue_size=queue_size, bank_of=bank_of)
+        runs.append(("random waits", result))
+
+    for wait in SWEEP_DRAIN_WAITS:
+        waits = [wait] * LINE
+        for offset in SWEEP_OFFSETS:
+            result = simulate(latency, gap, offset, None, waits, queue_size=queue_size,
+                              bank_of=bank_of)
+            runs.append((f"drain waits {wait}", result))
+
+    for wait in SWEEP_DRAIN_WAITS:
+        waits = [wait] * LINE
+        for offset in scan_offsets(wait):
+            depth, held, longest = drain_queue(latency, offset, waits, bank_of=bank_of)
+            result = ScheduleResult(latency, gap, offset, depth, held, longest, LINE * LINE // 2, 0)
+            runs.append((f"drain waits {wait}, offset scan", result))
+    return runs

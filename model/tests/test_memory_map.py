@@ -29,3 +29,13 @@ def test_pairs_share_a_word_and_lines_use_distinct_words():
                 assert slot(*first) != slot(*second)
                 words.add((bank(*first), address(*first)))
             assert len(words) == 64
+
+
+def test_pairs_of_a_group_use_four_banks():
+    # pairs 4j to 4j+3 of a line share k[3:0] and arrive two cycles apart
+    for line in range(128):
+        for by_row in (True, False):
+            for group in range(16):
+                ks = [bitrev7(2 * m) for m in range(4 * group, 4 * group + 4)]
+                banks = {bank(line, k) if by_row else bank(k, line) for k in ks}
+                assert len(banks) == 4
