@@ -173,7 +173,7 @@ module block_scale
     .head    (ring_head)
   );
 
-  // a reset starts a sweep without a fix, which clears the ring before the first pass
+  // a reset starts a sweep without a fix, which clears the ring in the 128 cycles after it
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b1;
@@ -279,6 +279,7 @@ module block_scale
     fix_total_target <= fix_sum_target;
   end
 
+  // clog2(S + 2048) is the bit count of S + 2047
   always_comb begin
     total_bits = '0;
     for (int position = 0; position <= SUM_WIDTH; position++) begin

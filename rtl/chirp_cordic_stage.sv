@@ -2,7 +2,8 @@ module chirp_cordic_stage
   import fpe_pkg::*;
 #(
   parameter int                 ITERATION = 1,
-  parameter logic signed [20:0] ANGLE = '0
+  parameter logic signed [20:0] ANGLE = '0,
+  parameter int                 Z_WIDTH = 21
 ) (
   input  logic               clk,
   input  logic signed [19:0] x_in,
@@ -15,21 +16,25 @@ module chirp_cordic_stage
   output logic [1:0]         quadrant_out
 );
 
-  logic               up;
-  logic               down;
-  logic signed [19:0] x_shift;
-  logic signed [19:0] y_shift;
+  logic signed [Z_WIDTH-1:0] residual;
+  logic signed [Z_WIDTH-1:0] residual_next;
+  logic                      up;
+  logic                      down;
+  logic signed [19:0]        x_shift;
+  logic signed [19:0]        y_shift;
 
   // rotate up while the residual angle is not negative
-  assign up = ~z_in[20];
-  assign down = z_in[20];
+  assign residual = z_in[Z_WIDTH-1:0];
+  assign up = ~residual[Z_WIDTH-1];
+  assign down = residual[Z_WIDTH-1];
   assign x_shift = x_in >>> ITERATION;
   assign y_shift = y_in >>> ITERATION;
+  assign residual_next = up ? residual - Z_WIDTH'(ANGLE) : residual + Z_WIDTH'(ANGLE);
 
   always_ff @(posedge clk) begin
     x_out <= x_in + (y_shift ^ {20{up}}) + 20'(up);
     y_out <= y_in + (x_shift ^ {20{down}}) + 20'(down);
-    z_out <= up ? z_in - ANGLE : z_in + ANGLE;
+    z_out <= 21'(residual_next);
     quadrant_out <= quadrant_in;
   end
 

@@ -20,13 +20,15 @@ module chirp_gen
   localparam int CORDIC_STAGES = 15;
   localparam int PIPE_STAGES = CORDIC_STAGES + 2;
 
-  // atan(2^-i) in units of 2^-20 turn, and the start vector scaled by the inverse gain
-  localparam logic signed [20:0] ANGLE [16] = '{
-    21'sd131072, 21'sd77376, 21'sd40884, 21'sd20753,
-    21'sd10417,  21'sd5213,  21'sd2607,  21'sd1304,
-    21'sd652,    21'sd326,   21'sd163,   21'sd81,
-    21'sd41,     21'sd20,    21'sd10,    21'sd5
+  // atan(2^-i) in 2^-20 turn, iteration 15 first
+  localparam logic [16*21-1:0] ANGLE_TABLE = {
+    21'd5,      21'd10,    21'd20,    21'd41,
+    21'd81,     21'd163,   21'd326,   21'd652,
+    21'd1304,   21'd2607,  21'd5213,  21'd10417,
+    21'd20753,  21'd40884, 21'd77376, 21'd131072
   };
+
+  // 2^17 divided by the gain of 16 iterations
   localparam logic signed [19:0] START_X = 20'sd79594;
 
   // line seed accumulators
@@ -142,10 +144,12 @@ module chirp_gen
   assign cordic_z[0] = {{4{~phase[37]}}, phase[36:20]};
   assign cordic_quadrant[0] = phase[39:38];
 
+  // the residual entering iteration k lies within +-A(k-1) < 2^(19-k), so it needs 20 - k bits
   for (genvar stage = 0; stage < CORDIC_STAGES; stage++) begin : g_cordic
     chirp_cordic_stage #(
       .ITERATION (stage + 1),
-      .ANGLE     (ANGLE[stage+1])
+      .ANGLE     (ANGLE_TABLE[21*(stage+1) +: 21]),
+      .Z_WIDTH   (19 - stage)
     ) u_stage (
       .clk          (pipe_clock),
       .x_in         (cordic_x[stage]),
@@ -159,8 +163,7 @@ module chirp_gen
     );
   end
 
-  // round, saturate and map the quadrant in one stage. The negated values are rounded from
-  // the complement (-floor((v + 2) / 4) = (~v + 2) >> 2), so no second adder follows the first.
+  // round, saturate, quadrant map
   logic signed [19:0] final_x;
   logic signed [19:0] final_y;
   logic [1:0]         quadrant;
@@ -183,6 +186,7 @@ module chirp_gen
     .rounded (sin_value)
   );
 
+  // -floor((v + 2) / 4) equals (~v + 2) >> 2, so the negated values need no second adder
   chirp_round u_cos_negate (
     .value   (~final_x),
     .rounded (cos_negated)

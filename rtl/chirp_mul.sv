@@ -17,31 +17,26 @@ module chirp_mul
   output logic [OUT_WIDTH-1:0] y_im
 );
 
-  localparam logic signed [19:0] PRE_ROUND = 20'sd1 <<< (31 - FFT_WIDTH);
+  localparam logic signed [19:0]          PRE_ROUND = 20'sd1 <<< (31 - FFT_WIDTH);
+  localparam logic signed [OUT_WIDTH-1:0] OUT_HIGH = 32767;
+  localparam logic signed [OUT_WIDTH-1:0] OUT_LOW = -32767;
 
-  // input registers, the bypass phasor is 2^15 exactly
-  logic               input_valid;
-  logic signed [15:0] sample_re;
-  logic signed [15:0] sample_im;
+  // the bypass phasor is 2^15 exactly
   logic signed [16:0] phasor_re;
   logic signed [16:0] phasor_im;
-  logic [4:0]         input_shift;
+
+  assign phasor_re = ((OUTPUT_STAGE == 0) && bypass) ? 17'sd32768 : {c_re[15], c_re};
+  assign phasor_im = ((OUTPUT_STAGE == 0) && bypass) ? 17'sd0 : {c_im[15], c_im};
+
+  logic       input_valid;
+  logic [4:0] input_shift;
 
   always_ff @(posedge clk) begin
     input_valid <= in_valid;
-    sample_re <= x_re;
-    sample_im <= x_im;
     input_shift <= drain_shift;
-    if ((OUTPUT_STAGE == 0) && bypass) begin
-      phasor_re <= 17'sd32768;
-      phasor_im <= '0;
-    end else begin
-      phasor_re <= {c_re[15], c_re};
-      phasor_im <= {c_im[15], c_im};
-    end
   end
 
-  // real products, two stages
+  // real products, three stages with their input registers
   logic signed [32:0] re_by_re;
   logic signed [32:0] im_by_im;
   logic signed [32:0] re_by_im;
@@ -51,33 +46,33 @@ module chirp_mul
 
   chirp_product u_re_by_re (
     .clk     (clk),
-    .sample  (sample_re),
+    .sample  (x_re),
     .factor  (phasor_re),
     .product (re_by_re)
   );
 
   chirp_product u_im_by_im (
     .clk     (clk),
-    .sample  (sample_im),
+    .sample  (x_im),
     .factor  (phasor_im),
     .product (im_by_im)
   );
 
   chirp_product u_re_by_im (
     .clk     (clk),
-    .sample  (sample_re),
+    .sample  (x_re),
     .factor  (phasor_im),
     .product (re_by_im)
   );
 
   chirp_product u_im_by_re (
     .clk     (clk),
-    .sample  (sample_im),
+    .sample  (x_im),
     .factor  (phasor_re),
     .product (im_by_re)
   );
 
-  // the drain shift is -1..14: rounding constant 2^(14 - dn), shift 15 - dn
+  // rounding constant 2^(14 - dn) and shift 15 - dn for a drain shift dn of -1 to 14
   logic       digit_valid;
   logic       product_valid;
   logic [4:0] digit_shift;
@@ -102,8 +97,8 @@ module chirp_mul
 
   always_ff @(posedge clk) begin
     sum_valid <= product_valid;
-    sum_re <= re_by_re - im_by_im + product_round;
-    sum_im <= re_by_im + im_by_re + product_round;
+    sum_re <= re_by_re - im_by_im + 33'(product_round);
+    sum_im <= re_by_im + im_by_re + 33'(product_round);
     sum_shift <= product_shift;
   end
 
@@ -118,17 +113,17 @@ module chirp_mul
     out_valid <= sum_valid;
     if (OUTPUT_STAGE != 0) begin
       if (scaled_re > 33'sd32767) begin
-        y_re <= 16'sd32767;
+        y_re <= OUT_HIGH;
       end else if (scaled_re < -33'sd32767) begin
-        y_re <= -16'sd32767;
+        y_re <= OUT_LOW;
       end else begin
         y_re <= scaled_re[OUT_WIDTH-1:0];
       end
 
       if (scaled_im > 33'sd32767) begin
-        y_im <= 16'sd32767;
+        y_im <= OUT_HIGH;
       end else if (scaled_im < -33'sd32767) begin
-        y_im <= -16'sd32767;
+        y_im <= OUT_LOW;
       end else begin
         y_im <= scaled_im[OUT_WIDTH-1:0];
       end

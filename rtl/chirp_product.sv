@@ -7,26 +7,39 @@ module chirp_product
   output logic signed [32:0] product
 );
 
-  // factor digits: signed bits 16:12, unsigned bits 11:6 and 5:0
-  logic signed [4:0]  factor_high;
-  logic signed [6:0]  factor_middle;
-  logic signed [6:0]  factor_low;
-  logic signed [20:0] part_high;
-  logic signed [22:0] part_middle;
-  logic signed [22:0] part_low;
-
-  assign factor_high = factor[16:12];
-  assign factor_middle = {1'b0, factor[11:6]};
-  assign factor_low = {1'b0, factor[5:0]};
+  // own input registers, to keep the fan-out of each sample bit low
+  logic signed [15:0] sample_held;
+  logic signed [16:0] factor_held;
 
   always_ff @(posedge clk) begin
-    part_high <= sample * factor_high;
-    part_middle <= sample * factor_middle;
-    part_low <= sample * factor_low;
+    sample_held <= sample;
+    factor_held <= factor;
+  end
+
+  // factor digits: signed bits 16:12, unsigned bits 11:8, 7:4 and 3:0
+  logic signed [4:0]  digit3;
+  logic signed [4:0]  digit2;
+  logic signed [4:0]  digit1;
+  logic signed [4:0]  digit0;
+  logic signed [20:0] part3;
+  logic signed [20:0] part2;
+  logic signed [20:0] part1;
+  logic signed [20:0] part0;
+
+  assign digit3 = factor_held[16:12];
+  assign digit2 = {1'b0, factor_held[11:8]};
+  assign digit1 = {1'b0, factor_held[7:4]};
+  assign digit0 = {1'b0, factor_held[3:0]};
+
+  always_ff @(posedge clk) begin
+    part3 <= sample_held * digit3;
+    part2 <= sample_held * digit2;
+    part1 <= sample_held * digit1;
+    part0 <= sample_held * digit0;
   end
 
   always_ff @(posedge clk) begin
-    product <= (part_high <<< 12) + (part_middle <<< 6) + part_low;
+    product <= (33'(part3) <<< 12) + (33'(part2) <<< 8) + (33'(part1) <<< 4) + 33'(part0);
   end
 
 endmodule
