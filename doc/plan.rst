@@ -127,9 +127,9 @@ values below are fixed, and the testbench checks them.
    * - samples read by a pass
      -
      - 16,384
-   * - read to store latency of the pass pipeline
+   * - read request to stored value, the latency of the pass pipeline
      - L
-     - 162
+     - 153
    * - idle read cycles between the last read of a pass and the first read of the next
      - G
      - 200

@@ -1,0 +1,20 @@
+# constraints of the functional mode, held to the netlist
+utl::teeStringBegin
+read_sdc $::env(FPE_SDC_FILE)
+set messages [utl::teeStringEnd]
+if {[regexp {not found|no valid objects} $messages]} {
+  utl::error FLW 920 "a constraint in $::env(FPE_SDC_FILE) matches nothing"
+}
+
+# The flow leaves scan_en free, so that its buffer tree is built and the
+# shift paths get hold repair. Its setup is bounded by the shift-mode budget
+# (10 ns period less 4 ns input delay), since it only toggles in shift.
+unset_case_analysis [get_ports scan_en]
+set_max_delay 6000 -from [get_ports scan_en]
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set messages [utl::teeStringEnd]
+if {[regexp {unconstrained endpoints|unclocked|combinational loops|generated clocks} $messages]} {
+  utl::error FLW 921 "the constraints leave endpoints or registers untimed"
+}
