@@ -1,15 +1,16 @@
 PYTHON ?= python3
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/fpe.toml
+SIGNOFF_CORES ?= 8
 
-.PHONY: all test model-test cases bench mutants coverage early check signoff clean
+.PHONY: all test model-test cases bench mutants coverage ci-early signoff clean
 
 all: test
 
 include flow.mk
 
-# everything CI runs
-test: model-test bench ci-place early
+# what CI runs on every landing
+test: model-test bench mutants ci-place ci-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -18,16 +19,19 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage
+
+ci-early:
+	$(MAKE) --no-print-directory early FLOW_EARLY_DB=3_3_place_gp.odb
 
 signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
