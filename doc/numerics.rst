@@ -146,8 +146,9 @@ Pass ``p`` stores with
 
 ``st_p = max(0, clog2(S_p + 2048) + W - 32)``
 
-which lies between 0 and W - 9. ``S_1`` is the row bound of the frame header, or 128 x 49,152
-when the header gives 0. ``S_2`` to ``S_4`` are the largest line sums of ``mag_est`` over the
+which lies between 0 and W - 9 for any line sum up to 128 x 49,152. A header row bound
+above 8,386,560 gives W - 8, which still fits the 4-bit field. ``S_1`` is the row bound of
+the frame header, or 128 x 49,152 when the header gives 0. ``S_2`` to ``S_4`` are the largest line sums of ``mag_est`` over the
 lines that pass ``p`` reads, taken while pass ``p - 1`` stores. The stored component is
 ``sat16((out + 2^(st-1)) >> st)``, or ``sat16(out)`` when ``st`` is 0. Pass 1 also sums the
 magnitude estimates of its own input rows, and a row sum above a non-zero header bound sets the
@@ -412,8 +413,9 @@ written into the case that causes it.
      - core reset after 1,000 sample beats of frame A, the rest of A is discarded and only
        frame B is returned
    * - ``reset_core_drain``
-     - core reset after 2,000 output beats of frame A, which is completed with zero samples and
-       an aborted trailer, then frame B, whose header is presented right after the reset
+     - frame A returned whole, then a core reset after 2,000 output beats of frame B, which is
+       completed with zero samples and an aborted trailer, then frame C, whose header is
+       presented right after the reset
    * - ``reset_stream``
      - stream reset after 500 sample beats of frame A, whose remaining zero beats are decoded
        as unknown headers of length 0, then a new configuration and frame B
@@ -423,6 +425,9 @@ written into the case that causes it.
        configuration packet, then a frame that uses the previous complete configuration
    * - ``snr_corner``
      - a full-scale corner frame and a full-scale vertical line, SNR on both
+   * - ``store_shift``
+     - a sparse frame of four small points whose passes 1 to 3 store at a shift of 0, and a
+       frame tuned so that two of its line sums plus 2,048 are exactly powers of two
 
 Every case file starts with a comment line beginning with ``//``. ``case.txt`` also gives
 ``errors``, the number of unknown packet headers that the case sends.

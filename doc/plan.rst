@@ -395,7 +395,11 @@ A FIFO's pointers are cleared only while both domains are in reset. A reset of o
 empties a FIFO by moving its read pointer up to the synchronized write pointer, and the write
 side stops writing. No pointer ever moves backwards across the crossing, and a pointer moves
 by more than one step only while the other side is closed, so the Gray synchronizers never see
-a multi-bit change that matters.
+a multi-bit change that matters. Each side sends a closed level to the other through its own
+synchronizer. The read side moves its pointer up only while it sees the write side closed, and
+the write side reports no free entry while it sees the read side flushing and for one cycle
+after, so no new beat is flushed away. The handshake needs a reset pulse longer than its round
+trip (about 14 ns), which the 20 ns minimum covers.
 
 Modes and scan
 ==============
@@ -413,9 +417,14 @@ Floorplan
 
 The outline is a 3:2 rectangle at 53% starting utilization (cells and macros over the core).
 The macros take 23,641 um\ :sup:`2` (16 banks of 16.72 x 84 um, 5 register files of
-8.36 x 28 um). The core size is derived by the floorplan script from the synthesized cell area
-as ``(cells + macros) / 0.53`` on a 3:2 rectangle. With the planned 6,000 um\ :sup:`2` of cells
-this is about 290 x 193 um.
+8.36 x 28 um). The core size is derived by the floorplan script (``flow/outline.tcl``) from the
+synthesized cell area as ``(cells + macros) / 0.53`` on a 3:2 die with a 2.16 um margin. The
+plan's estimate was 6,000 um\ :sup:`2` of cells and a core of about 290 x 193 um. The first
+synthesis at FFT_WIDTH 18 (commit ``c864060``) gave 13,292 um\ :sup:`2` of cells, so the core is
+324.5 x 214.9 um and the die 328.86 x 219.24 um. The larger die widens the band between the
+bank rows to about 47 um and moves the farthest core clock sinks (the clock pins of the
+north-east banks at the band) to about 430 um from the corner, which adds about 35 ps to the
+clock budget below.
 
 The banks form two rows of eight, one flush with the north edge and one flush with the south
 edge. Each row is four facing pairs, the left bank mirrored so that both banks' pins face a

@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+     - Record
+   * - ``place_rtl16``
+     - before ``fd03cf5``, FFT_WIDTH 16
+     - detailed placement
+     - +67.2
+     - 0
+     - -17.7
+     - not routed
+     - not routed
+     - 14,117
+     - "First synthesis"
+   * - ``place_rtl18``
+     - before ``fd03cf5``, FFT_WIDTH 18
+     - detailed placement
+     - +28.3
+     - 0
+     - -16.1
+     - not routed
+     - not routed
+     - 14,546
+     - "First synthesis"
+   * - ``c864060``
+     - ``c864060``
+     - detailed placement
+     - +34.7
+     - 0
+     - -16.5
+     - not routed
+     - not routed
+     - 14,532
+     - "First placement"
+
+Timing is at the slow corner with ideal clocks. Model and test runs that decided something are
+recorded in "FFT width from the bit-true model", "Pair write queue and the bank map" and "Mutants and their tests".

@@ -7,21 +7,46 @@ field over a second stream with a block exponent. The four line passes run throu
 128-point FFT at one sample per core cycle, and the frame stays in place in sixteen
 `fakeram_256x128` banks. The block is hardened as the level `fpe` in ASAP7 at 1.0 GHz.
 
-The specification is `doc/plan.rst`, the ports and packets are in `doc/interface.rst`, the
-numeric scheme in `doc/numerics.rst` and the review findings in `doc/design_review.rst`.
+![placed layout](runs/place.png)
+
+The documents in `doc/` are "Scarp-FPE design plan" (the specification, with the floorplan and
+clocking), "Scarp-FPE interface" (ports, packets and registers), "Scarp-FPE numerics" (the
+scaling scheme and the SNR table) and "Scarp-FPE design review". Run records are in `runs/`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| frame period | 67,000 core cycles or fewer | not yet measured | |
-| latency, first input to last output | 86,000 core cycles or fewer | not yet measured | |
-| output SNR against the double-precision reference | 60 dB or more | not yet measured | |
-| core clock, setup at SS | 1.0 GHz | not yet placed | |
+| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, `d1cc8a5` and later |
+| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, `d1cc8a5` and later |
+| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`; `model/snr_table.py`, `d1cc8a5` |
+| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, `f4674da` |
+| FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
+| core clock, setup at SS after placement | 1.0 GHz, within 5% before the clock tree | +34.7 ps WNS, 0 TNS (ideal clocks) | `make place`, `c864060` |
+| cells | about 50,000 planned | 100,826 at synthesis, 108,274 placed | `make place`, `c864060` |
+| SLVT share | 25% of cells or less | 22.3% after global placement | CI floorplan check, `c864060` |
+| outline | 3:2, 53% starting utilization | 328.86 x 219.24 um die, 53.0% start, 54.7% placed | `make place`, `c864060` |
+| core insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
+| static IR drop | 3% per rail | not measured (not routed) | |
+| hold at FF | met | not measured (no clock tree yet) | |
 
 ## Status
 
-Nothing is signed off yet.
+Nothing is signed off. The RTL, the testbench and the placed design are complete at full size,
+and `signoff run --only lock,design,bench` and the mutant check pass. The clock tree, scan
+stitching, routing, GDS and the rest of the sign-off are not done yet. Every open sign-off item
+is listed in `signoff/pending` with its reason.
+
+Known limits and weaknesses:
+
+- The design is about twice the planned 50,000 cells at every legal FFT width
+  (run record "First synthesis"), so the width was set by the SNR rule alone.
+- A phase-only focusing hologram reaches only 49.9 dB in the model, because the 16-bit output
+  rounds the spread background of a field whose peak sets the exponent ("Scarp-FPE numerics").
+- One mutant survives (run record "Mutants and their tests"): it cannot be reached by any input, but the prover
+  did not settle it.
+- The FIFO rule that holds the write side closed until a flush has settled is argued in the
+  specification, and no test catches its removal.
 
 ## Tools
 
@@ -31,5 +56,9 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-`make test` runs what CI runs. `make signoff` rebuilds the design from a clean checkout and runs
-the whole sign-off.
+| Command | What it does |
+|---|---|
+| `make test` | what CI runs: model tests, the bench and mutants through `signoff`, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make place` | the flow through detailed placement (`build/flow`) |
+| `make cases` | regenerate `tests/cases` from the model |
+| `make signoff` | the whole sign-off on the latest flow results |
