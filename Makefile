@@ -10,7 +10,7 @@ all: test
 include flow.mk
 
 # what CI runs on every landing
-test: model-test bench mutants ci-place ci-early
+test: model-test bench coverage mutants ci-place ci-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
