@@ -1,0 +1,101 @@
+=============================
+Scarp-FPE integration notes
+=============================
+
+The block ``fpe`` is hardened once and placed six times in the processor, one instance per
+colour and layer group. Each instance is self-contained: it has its own two clocks, two resets,
+two streams and two flags, and it shares nothing with the other instances. This document lists
+what the processor top must provide and what it can rely on. The ports, packet formats and
+outcomes are specified in "Scarp-FPE interface", and the schedule in "Scarp-FPE design plan".
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Entry
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - southwest corner
+   * - ``stream_clk``
+     - 400 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+     - west edge
+
+The core tree inside the block is budgeted at 350 ps of insertion delay and 80 ps of skew at
+SS, which the processor's clock budget for six instances assumes. The tree is not built yet,
+so no measured latency can be given, and the top must not balance against an estimate. The
+stream clock drives two islands, one at the west edge (input) and one at the southeast (output).
+
+The stream ports are timed against the mean clock arrival at their port registers, with input
+delays of 1.1 ns and output delays of 1.0 ns in the 2.5 ns period. The flags are timed against
+``core_clk`` with 0.5 ns of output delay. Every port assumes a ``BUFx2_ASAP7_75t_R`` driver and a
+10 fF load.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each must be held for at least 20 ns
+with both clocks running, because each domain's reset reaches the other through a two-flop
+synchronizer and the FIFOs settle by a handshake across the clocks. At power-up both resets
+must be asserted together. Either reset alone aborts the frame in flight and empties both
+FIFOs, and the configuration registers keep their values. After a power-up the configuration is
+unknown until the first configuration packet, so the host must send one before the first frame.
+
+A core reset closes the stream ports on the second or third ``stream_clk`` edge after
+``core_rst_n`` falls, so a source may still see one or two beats accepted after it asserts the
+core reset. The block discards the rest of the input packet in progress and completes an output
+packet already begun with zero samples and an aborted trailer, so both streams keep their
+framing. A stream reset restarts both streams at a packet boundary, and the sink must drop a
+cut output packet.
+
+Streams and flags
+=================
+
+The source must hold a beat and its valid until the beat is accepted, and it must not rely on
+``in_ready`` staying high across a packet boundary: ``in_ready`` is low for at least one cycle
+after the last beat of every packet while the block inspects the next header. A frame header
+also waits there until the block opens its admission window, so a source should keep sending
+configuration packets ahead of the frame they belong to, never after its header.
+
+``flag_done`` and ``flag_error`` are one-cycle pulses on ``core_clk``. A processor block on
+another clock needs a pulse synchronizer. ``flag_done`` comes before the trailer leaves the
+output port, because the trailer still has to cross the output FIFO.
+
+Memory map
+==========
+
+The frame lives in sixteen ``fakeram_256x128`` banks. Sample (row ``y``, column ``x``) of a
+frame is held in bank ``a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00}`` at address
+``{a[5:0], b[5:4]}``, word slot ``{y[6], x[6]}``, with ``a = y[5:0]`` and ``b = x[5:0]``.
+The memories are not visible at the ports. The map matters to integration only for memory
+test and for failure analysis.
+
+Power and physical
+==================
+
+The block's supply pins are the M8 and M9 straps. Signals use M1 to M7, so the top may route
+over the block on M8 and M9 only. Static IR drop inside the block is held to 3% per rail with
+3.0 mW per bank and 1.5 mW per register file. Because drops of the levels add, the top must
+keep its own share of the processor's budget separately. The die is 328.86 x 219.24 um (the
+first placement, "First placement" run record).
+
+Test
+====
+
+In scan shift ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Chains 0 to
+15 are in the core domain and chains 16 and 17 in the stream domain (west and east islands).
+With ``scan_mode`` high the reset synchronizers pass the raw reset pins, so the tester controls
+reset directly. The chains are not stitched yet, and ``scan_out`` is tied low until they are.
+
+Hand-off views
+==============
+
+The GDS, LEF, Liberty, netlist, SPEF and SDC views are not produced yet, because the block has
+not been routed. The constraints by mode (``constraints/func.sdc`` and
+``constraints/shift.sdc``) are the block's own and are final in form.

@@ -11,7 +11,7 @@ field over a second stream with a block exponent. The four line passes run throu
 
 The documents in `doc/` are "Scarp-FPE design plan" (the specification, with the floorplan and
 clocking), "Scarp-FPE interface" (ports, packets and registers), "Scarp-FPE numerics" (the
-scaling scheme and the SNR table) and "Scarp-FPE design review". Run records are in `runs/`.
+scaling scheme and the SNR table), "Scarp-FPE design review" and "Scarp-FPE integration notes". Run records are in `runs/`.
 
 ## Targets and results
 
