@@ -3,14 +3,15 @@ BUILD ?= build
 SIGNOFF_CONFIG = signoff/fpe.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test model-test cases bench mutants coverage ci-early signoff clean
+.PHONY: all test model-test cases bench mutants coverage xcheck ci-early signoff clean
 
 all: test
 
 include flow.mk
+include tests/xcheck/xcheck.mk
 
 # what CI runs on every landing
-test: model-test bench coverage mutants ci-place ci-early
+test: model-test bench coverage mutants xcheck ci-place ci-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests

@@ -1,0 +1,4 @@
+.PHONY: xcheck
+
+xcheck:
+	XCHECK_BUILD=$(BUILD)/xcheck tests/xcheck/run.sh

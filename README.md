@@ -22,6 +22,7 @@ scaling scheme and the SNR table), "Scarp-FPE design review" and "Scarp-FPE inte
 | output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`; `model/snr_table.py`, `d1cc8a5` |
 | pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, `f4674da` |
 | line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run --only coverage`, `c864060` |
+| control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown over 600 core cycles | `make xcheck` (Icarus), `3b6de37` |
 | FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
 | core clock, setup at SS after placement | 1.0 GHz, within 5% before the clock tree | +34.7 ps WNS, 0 TNS (ideal clocks) | `make place`, `c864060` |
 | cells | about 50,000 planned | 100,826 at synthesis, 108,274 placed | `make place`, `c864060` |
@@ -59,7 +60,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make test` | what CI runs: model tests, the bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make place` | the flow through detailed placement (`build/flow`) |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make signoff` | the whole sign-off on the latest flow results |
