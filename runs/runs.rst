@@ -46,5 +46,16 @@ Runs
      - 14,532
      - "First placement"
 
-Timing is at the slow corner with ideal clocks. Model and test runs that decided something are
+   * - ``c864060`` clock tree trial
+     - ``c864060``
+     - clock tree, stopped in hold repair
+     - +2.1
+     - not reported
+     - -77.7
+     - not routed
+     - not routed
+     - +2.9% over placement
+     - "Stock clock tree trial"
+
+Timing is at the slow corner, with ideal clocks up to detailed placement. Model and test runs that decided something are
 recorded in "FFT width from the bit-true model", "Pair write queue and the bank map" and "Mutants and their tests".
