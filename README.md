@@ -34,10 +34,13 @@ scaling scheme and the SNR table), "Scarp-FPE design review" and "Scarp-FPE inte
 
 ## Status
 
-Nothing is signed off. The RTL, the testbench and the placed design are complete at full size,
-and `signoff run --only lock,design,bench` and the mutant check pass. The clock tree, scan
-stitching, routing, GDS and the rest of the sign-off are not done yet. Every open sign-off item
-is listed in `signoff/pending` with its reason.
+Nothing is signed off. The RTL, the testbench and the placed design are complete at full size.
+`signoff run --only lock,design,bench`, the coverage and mutant checks, the four-state check and
+the floorplan check pass, and `signoff run --early` on the placed database passes every check it
+runs. The clock tree, scan stitching, routing, GDS, the hand-off views and the rest of the
+sign-off are not done yet. A stock clock tree was tried and failed hold repair (run record
+"Stock clock tree trial"). Every open sign-off item is listed in `signoff/pending` with its
+reason. CI takes about 35 minutes, most of it in global placement, against an aim of 20.
 
 Known limits and weaknesses:
 
@@ -49,6 +52,19 @@ Known limits and weaknesses:
   did not settle it.
 - The FIFO rule that holds the write side closed until a flush has settled is argued in the
   specification, and no test catches its removal.
+- The bench checks pass 1's cycle count and the latency exactly only on frames without source
+  or sink stalls, bounds the flag counts in runs with a reset instead of matching them, and
+  presents the beat carried through a core reset from the third stream edge of the pulse,
+  because a core reset may still let the ports move on the first two.
+- The four-state check sends no frame, so `out_valid` and `flag_done` only hold at 0 there, and
+  Icarus neither evaluates the RTL's concurrent assertions nor reports an unknown on a branch
+  condition.
+- The `store_shift` case is tuned for FFT_WIDTH 18 and one chirp set, and its pass 3 line sum
+  does not sit on a store-shift step.
+- The units were tested on their own in benches that are not kept in the repository. A reset of
+  the pair queue in mid-pass was checked there only by reading the trace.
+- Every timing figure rests on ideal clocks, estimated wires and the macros' typical-only
+  timing views, so it is an estimate.
 
 ## Tools
 
