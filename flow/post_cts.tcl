@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+report_clock_latency -clocks {core_clk stream_clk} -scenes slow
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
