@@ -8,7 +8,10 @@ SIGNOFF_CORES ?= 8
 all: test
 
 include flow.mk
+include flow/own_checks.mk
+include flow/handoff.mk
 include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
 
 # what CI runs on every landing
 test: model-test bench coverage mutants xcheck ci-place ci-early
@@ -31,8 +34,15 @@ coverage:
 ci-early:
 	$(MAKE) --no-print-directory early FLOW_EARLY_DB=3_3_place_gp.odb
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+# The whole sign-off and the project's own checks on the finished layout.
+# Every part runs, and the target fails if any part does.
+signoff: flow
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
