@@ -1,0 +1,171 @@
+import argparse
+import gzip
+import re
+import sys
+import traceback
+from pathlib import Path
+
+import odb
+
+CORE_CLOCK = "core_clk"
+INFORMATION_CLOCKS = ["stream_clk"]
+MAX_INSERTION_PS = 350.0
+MAX_SKEW_PS = 80.0
+CORE_MACRO_CLOCK_PINS = 22
+SLVT_SHARE = 0.25
+WITHDRAWN = "fakeram7_256x256"
+PHYSICAL_ONLY_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+                       "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+PHYSICAL_ONLY_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLATFORM_FOLDERS = ["lef", "lib", "gds"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True, type=Path)
+parser.add_argument("--platform", required=True, type=Path)
+parser.add_argument("--clock-report", required=True, type=Path)
+parser.add_argument("--clock-log", type=Path)
+parser.add_argument("--report", required=True, type=Path)
+args = parser.parse_args()
+
+lines = []
+failures = []
+
+
+def say(text):
+    print(text)
+    lines.append(text)
+
+
+def check(passed, text):
+    say(("PASS  " if passed else "FAIL  ") + text)
+    if not passed:
+        failures.append(text)
+
+
+def guarded(name, step):
+    """Runs one check, so that a crash counts as a failure and the others still run."""
+    try:
+        step()
+    except RuntimeError as error:
+        check(False, f"{name} could not run: {error}")
+    except Exception as error:
+        traceback.print_exc()
+        check(False, f"{name} could not run: {type(error).__name__}: {error}")
+
+
+say(f"own checks on {args.odb}")
+database = None
+if args.odb.is_file():
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(args.odb))
+block = database.getChip().getBlock() if database and database.getChip() else None
+
+
+def physical_only(master):
+    return master.getType() in PHYSICAL_ONLY_TYPES or bool(PHYSICAL_ONLY_NAMES.match(master.getName()))
+
+
+def need_block():
+    if block is None:
+        raise RuntimeError(f"no design in {args.odb}")
+    return block
+
+
+# clock tree
+def clock_tree():
+    where = f", see {args.clock_log}" if args.clock_log else ""
+    if not args.clock_report.is_file():
+        raise RuntimeError(f"{args.clock_report} was not written{where}")
+    text = args.clock_report.read_text()
+    if not re.search(r"^complete$", text, re.M):
+        raise RuntimeError(f"{args.clock_report} is incomplete{where}")
+    source = re.search(r"^database (.+)$", text, re.M)
+    if source is None or Path(source.group(1)) != args.odb:
+        raise RuntimeError(f"{args.clock_report} was written for another database")
+    parasitics = re.search(r"^parasitics (.+)$", text, re.M)
+    say(f"      parasitics from {parasitics.group(1) if parasitics else 'an unknown source'}")
+    clocks = {}
+    for match in re.finditer(r"^clock (\S+) flops (\d+) macro_pins (\d+)(?: latest (\S+) (\S+) earliest (\S+) (\S+))?$", text, re.M):
+        name, flops, macro_pins, latest, latest_pin, earliest, earliest_pin = match.groups()
+        clocks[name] = (int(flops), int(macro_pins), latest and float(latest), latest_pin, earliest and float(earliest), earliest_pin)
+    if CORE_CLOCK not in clocks or clocks[CORE_CLOCK][2] is None:
+        raise RuntimeError(f"{args.clock_report} gives no arrivals for {CORE_CLOCK}")
+
+    flops, macro_pins, latest, latest_pin, earliest, earliest_pin = clocks[CORE_CLOCK]
+    check(macro_pins == CORE_MACRO_CLOCK_PINS, f"{CORE_CLOCK} reaches {flops} flop and {macro_pins} macro clock pins ({CORE_MACRO_CLOCK_PINS} macro clock pins)")
+    check(latest <= MAX_INSERTION_PS, f"{CORE_CLOCK} insertion delay {latest:.1f} ps at {latest_pin} (at most {MAX_INSERTION_PS:g} ps)")
+    check(latest - earliest <= MAX_SKEW_PS,
+          f"{CORE_CLOCK} skew {latest - earliest:.1f} ps between late arrivals, earliest {earliest:.1f} ps at {earliest_pin} (at most {MAX_SKEW_PS:g} ps)")
+    unclocked = re.search(r"^unclocked (\d+)(.*)$", text, re.M)
+    if unclocked is None:
+        raise RuntimeError(f"{args.clock_report} does not count the unclocked sinks")
+    check(unclocked.group(1) == "0", f"register and macro clock pins without a clock arrival {unclocked.group(1)}{unclocked.group(2).rstrip()} (none)")
+    for name in INFORMATION_CLOCKS:
+        if name in clocks and clocks[name][2] is not None:
+            flops, macro_pins, latest, latest_pin, earliest, _ = clocks[name]
+            say(f"      {name} insertion delay {latest:.1f} ps, skew {latest - earliest:.1f} ps over {flops} flop and {macro_pins} macro clock pins (no limit)")
+        else:
+            say(f"      {name} has no arrivals")
+
+
+# threshold voltage
+def slvt_share():
+    cells = [inst for inst in need_block().getInsts() if not inst.getMaster().isBlock() and not physical_only(inst.getMaster())]
+    if not cells:
+        raise RuntimeError("the database holds no standard cells")
+    slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in cells)
+    check(slvt <= SLVT_SHARE * len(cells),
+          f"SLVT {slvt} of {len(cells)} cells, {100.0 * slvt / len(cells):.1f}% (at most {100 * SLVT_SHARE:g}%)")
+
+
+# utilization
+def utilization():
+    design = need_block()
+    scale = design.getDbUnitsPerMicron()
+    core = design.getCoreArea()
+    core_area = core.dx() * core.dy() / scale / scale
+    if core_area <= 0:
+        raise RuntimeError("the core area is empty")
+    cell_area = macro_area = 0.0
+    for inst in design.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / scale / scale
+        if master.isBlock():
+            macro_area += area
+        elif not physical_only(master):
+            cell_area += area
+    check(True, f"utilization {100.0 * (cell_area + macro_area) / core_area:.1f}%, cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 "
+                f"in a {core_area:.0f} um2 core, without physical-only cells (no limit after the floorplan)")
+
+
+# withdrawn macro
+def withdrawn_macro():
+    found = []
+    for folder in PLATFORM_FOLDERS:
+        if not (args.platform / folder).is_dir() or not any((args.platform / folder).iterdir()):
+            raise RuntimeError(f"the platform copy has no {folder} folder in {args.platform}")
+    if not (args.platform / "config.mk").is_file():
+        raise RuntimeError(f"the platform copy has no config.mk in {args.platform}")
+    scanned = 0
+    for path in sorted(args.platform.rglob("*")):
+        if not path.is_file():
+            continue
+        scanned += 1
+        text = gzip.decompress(path.read_bytes()) if path.suffix == ".gz" else path.read_bytes()
+        if WITHDRAWN in path.name or WITHDRAWN.encode() in text:
+            found.append(str(path.relative_to(args.platform)))
+    masters = [f"{lib.getName()}/{master.getName()}" for lib in database.getLibs() for master in lib.getMasters() if master.getName() == WITHDRAWN] if database else []
+    instances = [inst.getName() for inst in need_block().getInsts() if inst.getMaster().getName() == WITHDRAWN]
+    check(not found and not masters and not instances,
+          f"{WITHDRAWN} in {len(found)} of {scanned} platform files {found[:3]}, {len(masters)} database masters, {len(instances)} instances (none)")
+
+
+guarded("clock tree", clock_tree)
+guarded("SLVT share", slvt_share)
+guarded("utilization", utilization)
+guarded("withdrawn macro", withdrawn_macro)
+
+say(f"own_checks: {'FAIL' if failures else 'PASS'}, {len(failures)} failed on {args.odb}")
+args.report.parent.mkdir(parents=True, exist_ok=True)
+args.report.write_text("\n".join(lines) + "\n")
+sys.exit(1 if failures else 0)
