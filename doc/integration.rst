@@ -99,3 +99,57 @@ Hand-off views
 The GDS, LEF, Liberty, netlist, SPEF and SDC views are not produced yet, because the block has
 not been routed. The constraints by mode (``constraints/func.sdc`` and
 ``constraints/shift.sdc``) are the block's own and are final in form.
+
+View files
+==========
+
+``make handoff`` writes the views to ``build/handoff/`` from the final database of the flow
+(``6_final.odb``) and checks them. Each timing view is written in an OpenROAD session of its own,
+with only that corner's standard-cell libraries and the two macro libraries loaded, because a
+session with several corners gives the fast view the slow clock-to-output delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - How it is built
+   * - ``fpe.gds``
+     - layout with the standard cells and macros merged
+     - the flow's ``6_final.gds``, copied
+   * - ``fpe.lef``
+     - abstract with the signal pins, the supply pins on the M8 and M9 straps and obstructions on
+       M1 to M7
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M8 and M9 obstructions removed
+   * - ``fpe.v``
+     - final netlist without taps, fillers and decaps
+     - the flow's ``6_final.v``, or ``write_verilog`` on the database when that file is older
+   * - ``fpe_slow.lib``, ``fpe_fast.lib``
+     - timing model in the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``write_timing_model`` with propagated clocks and the extracted parasitics
+   * - ``fpe_slow.spef``, ``fpe_fast.spef``
+     - parasitics of the routed block
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+   * - ``fpe.sdc``
+     - interface constraints in the functional mode, in ps and fF
+     - ``write_sdc`` from ``constraints/func.sdc`` with ideal clocks, keeping the commands on
+       ports and clocks
+
+The timing models are written from ``constraints/func.sdc`` without its ``set_driving_cell``,
+because ``write_timing_model`` would count the driver of each clock port into every arc. The
+top's own drivers count in their place. The models carry the insertion delay of both clock
+trees and no on-chip variation derate, so the top's derates apply to the block's arcs.
+``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds the
+scan enable at 0, and there is no model of the shift mode. ASAP7 has one set of extraction
+rules, so the two SPEF files are the same extraction.
+
+In ``fpe.sdc`` the port delays are written against the clocks, while the block's own timing
+counts them from the mean clock arrival at its port registers. The exceptions that end on the
+synchronizers inside the block and the derates are left out.
+
+The check fails when a view is missing or empty, when the SIZE of the LEF differs from the die of
+the database, or when the LEF or a Liberty view lacks a pin for a port of the netlist's top
+module. Views of a placed database can be written for early floorplanning with ``HANDOFF_ODB``
+set to ``3_place.odb``, ``HANDOFF_PARASITICS=placement`` and ``fpe.gds`` left out of
+``HANDOFF_VIEWS``. Their clock latency is an estimate without a clock tree and must not be used to
+balance the top.
