@@ -91,7 +91,24 @@ Test
 In scan shift ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Chains 0 to
 15 are in the core domain and chains 16 and 17 in the stream domain (west and east islands).
 With ``scan_mode`` high the reset synchronizers pass the raw reset pins, so the tester controls
-reset directly. The chains are not stitched yet, and ``scan_out`` is tied low until they are.
+reset directly. Every scan flop has only an inverting output, so a chain of odd length returns
+its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0 to 15
+     - ``core_clk``
+     - 928 or 929 each (chain table ``scan_chains.txt`` beside the flow's results)
+   * - 16 (west island)
+     - ``stream_clk``
+     - 196
+   * - 17 (east island)
+     - ``stream_clk``
+     - 463
 
 Hand-off views
 ==============

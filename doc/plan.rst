@@ -353,6 +353,23 @@ Gates are cloned so that each drives one leaf group of about 32 flops, and the u
 branches (macro clock pins, flag registers) are padded by one gate delay to arrive with the
 gated flops.
 
+The tree is built in four steps by the clock-tree scripts of the flow:
+
+#. A trunk of ``BUFx16f`` buffers runs from a buffer at the ``core_clk`` port north along the
+   west edge and east along the band to the root buffer at the centre of the bank array, one
+   buffer about every 90 um.
+#. Every sink gets exactly one leaf cell. The 112 clock gates are cloned so that each clone
+   drives one group of at most 32 registers, split by location. The ungated registers are
+   grouped the same way behind a pad buffer each, and each macro clock pin has a pad buffer of
+   its own. The stream clock has pads only, grouped by island.
+#. The tree builder balances the root net (and the ``stream_clk`` port net) to the leaf cells'
+   clock inputs.
+#. Each leaf cell is then sized so that its sinks arrive nearest the median of all leaves at the
+   slow corner, with the slew at its sinks below 85 ps at SS, which holds the 60 ps limit at
+   the typical corner.
+
+Clock wires are routed on M4 to M7, and the flow estimates them on M5 before routing.
+
 Resets
 ======
 
@@ -409,8 +426,16 @@ clocks run at 100 MHz. Every flop except the reset synchronizers is a scan flop 
 synchronous reset. With ``scan_mode`` high each reset synchronizer passes its raw reset input,
 so the tester controls reset. Chains stay within one clock domain: 16 core chains and 2 stream
 chains (west and east), with 18 ``scan_in`` and 18 ``scan_out`` ports. Clock gates are ICG
-cells behind the ``clock_gate`` wrapper with ``scan_en`` on the test enable. Until the chains are
-stitched ``scan_out`` is tied low.
+cells behind the ``clock_gate`` wrapper with ``scan_en`` on the test enable. ``scan_out`` is tied
+low in the RTL, and the chains are stitched on the placed design.
+
+The chains are cut from one order of all scan flops of a domain. The clock leaves are taken in
+stripes of 21.6 um by the centre of their registers, and the registers of one leaf follow each
+other in stripes of 10.8 um, so that most links join two registers of one leaf and need no hold
+delay. The two stages of a synchronizer stay together, the second after the first, so no chain
+ends on a first stage. The 16 core chains hold 928 or 929 flops, the west stream chain 196 and
+the east one 463. Links to the scan ports on the south edge get a repeater every 60 um. The four
+reset synchronizer flops are not scan flops and stay off the chains.
 
 Floorplan
 =========
