@@ -175,8 +175,15 @@ foreach gate $gates {
 }
 
 set pads 0
+# A flat name with a hierarchy separator is not found again in a SPEF, so
+# the macro's name is flattened into the pad's.
+proc pad_name {prefix pin} {
+  set macro [regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
+  return "${prefix}_[string trim $macro _]_[[$pin getMTerm] getName]"
+}
+
 foreach pin $macro_pins {
-  hang_on_pad $core_root [list $pin] "core_clk_pad_[[$pin getInst] getName]_[[$pin getMTerm] getName]"
+  hang_on_pad $core_root [list $pin] [pad_name core_clk_pad $pin]
   incr pads
 }
 set points {}
@@ -198,7 +205,7 @@ set stream_pads 0
 foreach sink [clock_sinks $stream_net] {
   set location [pin_location $sink]
   if {[[[$sink getInst] getMaster] isBlock]} {
-    hang_on_pad $stream_net [list $sink] "stream_clk_pad_[[$sink getInst] getName]_[[$sink getMTerm] getName]"
+    hang_on_pad $stream_net [list $sink] [pad_name stream_clk_pad $sink]
     incr stream_pads
     continue
   }

@@ -173,7 +173,7 @@ proc repeaters {net from to name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_$step]
     $buffer setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
     $buffer setPlacementStatus PLACED
-    set next [odb::dbNet_create $block ${name}_$step]
+    set next [odb::dbNet_create $block ${name}_net$step]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next
     set net $next
