@@ -65,6 +65,14 @@ for inst in block.getInsts():
             color = unit_color
     fill(inst.getBBox(), color)
 
+# clock trunk, tree buffers and leaf cells over the units
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith(("core_clk_trunk", "core_clk_root")):
+        fill(inst.getBBox(), (0, 0, 0), 1.6)
+    elif name.startswith(("clkbuf_", "core_clk_pad", "stream_clk_pad")) or inst.getMaster().getName().startswith("ICG"):
+        fill(inst.getBBox(), (0, 0, 0), 0.3)
+
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
