@@ -13,6 +13,11 @@ proc extract {name} {
 }
 extract 5_4_eco_before
 
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again on the extracted clock tree, as sign-off reads them.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+
 proc report_slack {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -21,11 +26,11 @@ proc report_slack {} {
 }
 lassign [report_slack] setup hold
 
-# Hold endpoints under the target on the extracted layout get delay cells in
-# front of their pin. The resizer's own hold repair judges new nets by its
+# Hold endpoints that miss on the extracted layout get delay cells in front
+# of their pin. The resizer's own hold repair judges new nets by its
 # estimates and stopped after two buffers here, with the extracted slack
 # still at -25 ps.
-set target 5.0
+set target 0.0
 set delay_cell HB1xp67_ASAP7_75t_R
 set step 12.0
 set endpoints {}
