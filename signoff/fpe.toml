@@ -1,6 +1,9 @@
 include = "signoff/fpe.limits.toml"
 design = "design.json"
 
+# about 110,000 cells, so every tool gets three times its usual time
+patience = 3
+
 # the database that stands for the layout; an earlier stage can be judged with -D stage=3_place
 [vars]
 stage = "6_final"
