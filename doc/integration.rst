@@ -83,7 +83,7 @@ The block's supply pins are the M8 and M9 straps. Signals use M1 to M7, so the t
 over the block on M8 and M9 only. Static IR drop inside the block is held to 3% per rail with
 3.0 mW per bank and 1.5 mW per register file. Because drops of the levels add, the top must
 keep its own share of the processor's budget separately. The die is 328.86 x 219.24 um (the
-first placement, "First placement" run record).
+first placement, run record "First placement").
 
 Test
 ====
@@ -113,9 +113,10 @@ its input inverted.
 Hand-off views
 ==============
 
-The GDS, LEF, Liberty, netlist, SPEF and SDC views are not produced yet, because the block has
-not been routed. The constraints by mode (``constraints/func.sdc`` and
-``constraints/shift.sdc``) are the block's own and are final in form.
+The views of the first full pass are built by ``make handoff`` from the routed database (run
+record "First full pass"). The block is not signed off, so they serve floorplanning and early
+timing of the top only. The constraints by mode (``constraints/func.sdc`` and
+``constraints/shift.sdc``) are the block's own.
 
 View files
 ==========

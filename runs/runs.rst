@@ -45,7 +45,6 @@ Runs
      - not routed
      - 14,532
      - "First placement"
-
    * - ``c864060`` clock tree trial
      - ``c864060``
      - clock tree, stopped in hold repair
@@ -56,6 +55,27 @@ Runs
      - not routed
      - +2.9% over placement
      - "Stock clock tree trial"
+   * - ``base`` clock tree, first stage run
+     - ``aab6263``, chains in stripe order, 20 ps hold margin
+     - clock tree
+     - -52.5
+     - -1,002
+     - -28.3
+     - not routed
+     - not routed
+     - 16,398 hold cells
+     - "Planned clock tree and scan chains"
+   * - ``base`` first full pass
+     - ``8d53e50`` flow on the ``c864060`` placement
+     - GDS, whole sign-off
+     - +22.9 (sign-off, SS)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 after detailed routing
+     - 14,704
+     - "First full pass"
 
-Timing is at the slow corner, with ideal clocks up to detailed placement. Model and test runs that decided something are
+Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
+detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are
 recorded in "FFT width from the bit-true model", "Pair write queue and the bank map" and "Mutants and their tests".
