@@ -7,7 +7,7 @@ field over a second stream with a block exponent. The four line passes run throu
 128-point FFT at one sample per core cycle, and the frame stays in place in sixteen
 `fakeram_256x128` banks. The block is hardened as the level `fpe` in ASAP7 at 1.0 GHz.
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
 The documents in `doc/` are "Scarp-FPE design plan" (the specification, with the floorplan and
 clocking), "Scarp-FPE interface" (ports, packets and registers), "Scarp-FPE numerics" (the
@@ -25,22 +25,42 @@ scaling scheme and the SNR table), "Scarp-FPE design review" and "Scarp-FPE inte
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown over 600 core cycles | `make xcheck` (Icarus), `3b6de37` |
 | FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
 | core clock, setup at SS after placement | 1.0 GHz, within 5% before the clock tree | +34.7 ps WNS, 0 TNS (ideal clocks) | `make place`, `c864060` |
-| cells | about 50,000 planned | 100,826 at synthesis, 108,274 placed | `make place`, `c864060` |
-| SLVT share | 25% of cells or less | 22.3% after global placement | CI floorplan check, `c864060` |
-| outline | 3:2, 53% starting utilization | 328.86 x 219.24 um die, 53.0% start, 54.7% placed | `make place`, `c864060` |
-| core insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| static IR drop | 3% per rail | not measured (not routed) | |
-| hold at FF | met | not measured (no clock tree yet) | |
+| setup and hold, routed, every mode at SS and FF | met with extracted parasitics and 5% OCV | setup +22.9 ps (func, SS); hold +17.9 ps (SS), +0.9 ps (FF), both modes | `signoff run`, first full pass, `8d53e50` |
+| cells | about 50,000 planned | 100,805 at synthesis (sign-off's count), 102,929 routed (without taps and fill) | first full pass, `8d53e50` |
+| SLVT share | 25% of cells or less | 21.3% routed | `make own-checks`, first full pass, `8d53e50` |
+| outline | 3:2, 53% starting utilization | 328.86 x 219.24 um die, 53.0% start, 55.0% routed | first full pass, `8d53e50` |
+| core insertion delay at SS | 350 ps | 433.0 ps (missed) | `make own-checks` on the routed layout, first full pass, `8d53e50` |
+| core skew at SS | 80 ps | 50.7 ps | `make own-checks` on the routed layout, first full pass, `8d53e50` |
+| clock slew at register pins, TT | 60 ps | 102.9 ps, 720 of 15,520 pins over (missed) | `signoff run`, first full pass, `8d53e50` |
+| static IR drop | 3% per rail | 3.58% VDD, 3.48% VSS (missed) | `signoff run`, first full pass, `8d53e50` |
+| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; every chain returns its sequence | `make scan-flush` on `6_final.v`, first full pass, `8d53e50` |
+| routing | no open, short or antenna | detailed routing clean after 7 iterations; `routing` and `antenna` pass | `signoff run`, first full pass, `8d53e50` |
+| final netlist against the RTL and the synthesized netlist | proved equal | equal to the synthesized netlist; 184 of 15,703 registers differ from the RTL (open) | `signoff run`, first full pass, `8d53e50` |
+| DRC and LVS | no class of error beyond a stock block's | `drc` and `lvs` pass (146 of 726 windows drawn for DRC) | `signoff run`, first full pass, `8d53e50` |
+| power | reported | 172.7 mW on the workload at 1.0 GHz | `signoff run`, first full pass, `8d53e50` |
 
 ## Status
 
-Nothing is signed off. The RTL, the testbench and the placed design are complete at full size.
-`signoff run --only lock,design,bench`, the coverage and mutant checks, the four-state check and
-the floorplan check pass, and `signoff run --early` on the placed database passes every check it
-runs. The clock tree, scan stitching, routing, GDS, the hand-off views and the rest of the
-sign-off are not done yet. A stock clock tree was tried and failed hold repair (run record
-"Stock clock tree trial"). Every open sign-off item is listed in `signoff/pending` with its
-reason. CI takes about 35 minutes, most of it in global placement, against an aim of 20.
+Nothing is signed off. The design has been taken once through every stage to GDS at full size
+(run record "First full pass"), and the whole sign-off has run on it in both modes, with
+`SIGNOFF FAIL`: 27 checks passed their items, and three miss. These are the clock slew at the
+typical corner, the static drop at the output FIFO's register file, and the RTL-to-netlist
+check, which finds 184 registers of the line-sum ring that differ from the RTL while the
+netlist-to-netlist proof and every gate-level bench run pass. The own checks miss the core
+insertion delay (433 ps against 350 ps). Each miss stands in `signoff/pending` with its figure
+and cause. The scripted ECO stage crashed in its incremental detailed routing on that layout,
+so the pass was finished by hand from the routed database, and `make signoff` has not yet been
+run from a clean checkout. CI takes about 35 minutes, most of it in global placement, against
+an aim of 20.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit `c864060`, unchanged since. The outline that 53%
+starting utilization gives on the 3:2 rectangle is a die of 328.86 x 219.24 um (72,099 um2) with
+a core of 324.54 x 214.92 um (69,750 um2) inside a 2.16 um margin. From here an RTL change needs
+a reason from a report, a review or a failing test, named in its commit. The first candidate is
+the sequencer's strobe into the pre-FFT chirp unit, which fans out to 102 loads and is the worst
+setup path of the first full pass (+22.9 ps).
 
 Known limits and weaknesses:
 
@@ -63,13 +83,23 @@ Known limits and weaknesses:
   does not sit on a store-shift step.
 - The units were tested on their own in benches that are not kept in the repository. A reset of
   the pair queue in mid-pass was checked there only by reading the trace.
-- Every timing figure rests on ideal clocks, estimated wires and the macros' typical-only
-  timing views, so it is an estimate.
+- Paths through the macros are timed on their typical-only views with a doubled derate, and one
+  set of extraction rules serves both corners, so the sign-off slack near the macros is an
+  estimate.
+- The first full pass was finished by hand after the ECO stage crashed, and its routed database
+  was renamed by a one-off script to the pad and repeater names that the scripts now make. The
+  present ECO stage has not been run through its routing step.
+- The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
+  order but would not see a chain that crosses domains. Shift timing is left to sign-off.
+- The own clock report times the tree without OCV derates, and judges the typical-corner slew
+  only through sign-off. The utilization check has no limit after the floorplan.
+- The two SPEF views are one extraction, because the kit has one set of rules, and there is no
+  timing view of the shift mode.
 
 ## Tools
 
-The project needs OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
-Verilator, Python 3 with NumPy and pytest, and the machine's sign-off command `signoff`, which is
+The project needs OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), KLayout,
+Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the machine's sign-off command `signoff`, which is
 the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 ## Use
@@ -77,6 +107,10 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs: model tests, the bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with the floorplan check, and `signoff run --early` |
-| `make place` | the flow through detailed placement (`build/flow`) |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to that stage in `build/flow`; a stage reruns only when the content of its inputs or an earlier stage changes |
+| `make signoff` | the flow to GDS, then `signoff run` on the whole design and the own checks: clock insertion and skew, SLVT share, utilization, the withdrawn macro, the scan flush and the hand-off views |
+| `make own-checks`, `scan-flush`, `handoff` | one of those on the latest flow results |
 | `make cases` | regenerate `tests/cases` from the model |
-| `make signoff` | the whole sign-off on the latest flow results |
+
+`build/` is best a link to a folder outside the checkout, since the flow writes several GB
+there. Detailed routing needs about 37 GB of memory at 8 threads.
