@@ -88,7 +88,9 @@ routed 114 nets again. Its incremental detailed routing then reported broken con
 nets it had not touched and crashed. Read with the constraints sourced again on the extracted
 tree (commit ``8660330``), the same layout misses hold at two endpoints (worst -4.4 ps), and
 sign-off's own extraction passes every hold check. The present stage repairs only endpoints
-below 0 ps and has not been run through its routing step.
+below 0 ps. On this layout it put two delay cells in and released four nets for routing, and its
+detailed routing was still in pin access after 20 minutes, holding 44 GB, when it was stopped to
+keep memory for other runs. It has not been run through its routing step.
 
 The sign-off verdict was ``SIGNOFF FAIL``::
 
