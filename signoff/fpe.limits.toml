@@ -91,3 +91,8 @@ max = 86000
 [[goal]]
 figure = "bench_snr_db"
 min = 60
+
+# outline at RTL freeze: 3:2 at 53% starting utilization, die 328.86 x 219.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 72100
