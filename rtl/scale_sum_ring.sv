@@ -14,7 +14,7 @@ module scale_sum_ring
 );
 
   logic             ring_clock;
-  logic [WIDTH-1:0] sums [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] sums;
 
   clock_gate u_gate (
     .clk     (clk),
