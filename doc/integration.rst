@@ -70,11 +70,98 @@ output port, because the trailer still has to cross the output FIFO.
 Memory map
 ==========
 
-The frame lives in sixteen ``fakeram_256x128`` banks. Sample (row ``y``, column ``x``) of a
-frame is held in bank ``a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00}`` at address
-``{a[5:0], b[5:4]}``, word slot ``{y[6], x[6]}``, with ``a = y[5:0]`` and ``b = x[5:0]``.
-The memories are not visible at the ports. The map matters to integration only for memory
-test and for failure analysis.
+The frame is held in sixteen ``fakeram_256x128`` banks. The memories are not visible at the
+ports, and the map matters to integration only for memory test and for failure analysis. Bank
+``n`` is the macro ``u_bank_array/g_bank[n].u_bank/u_macro`` of the netlist. Each 128-bit word
+holds a 2 x 2 block of samples, rows ``a`` and ``a+64`` and columns ``b`` and ``b+64``.
+
+Sample (row ``y``, column ``x``) is placed as follows, with ``a = y[5:0]`` and ``b = x[5:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Rule
+   * - bank
+     - ``a[3:0] ^ b[3:0] ^ {a[5:4] ^ b[5:4], 2'b00}``
+   * - word address
+     - ``{a[5:0], b[5:4]}``
+   * - slot
+     - ``{y[6], x[6]}``
+   * - real part
+     - word bits ``32*slot+31`` to ``32*slot+16``
+   * - imaginary part
+     - word bits ``32*slot+15`` to ``32*slot``
+
+The two upper bits of the word's block index, ``a[5:4] ^ b[5:4]``, are hashed into bank bits 3
+and 2. Sample (39, 6), for example, is held in bank 9 at address 156 in slot 0, and sample
+(64, 66) in bank 2 at address 0 in slot 3. Every location holds exactly one sample, because the
+address fixes ``a`` and ``b[5:4]`` and the bank then fixes ``b[3:0]``.
+
+The table ``views/memory_map.csv`` lists all 16,384 samples with the columns ``row``,
+``column``, ``bank``, ``address``, ``slot``, ``real_bits`` and ``imag_bits`` (bit ranges as
+``msb:lsb``). It is generated from the bank map of the bit-true model by ``make memory-map``,
+and ``make memory-map-check`` fails when the committed table differs from a fresh generation.
+
+Access by pass
+--------------
+
+Every pass takes its lines in order 0 to 127, and a bank read fetches one word for one sample,
+one read a cycle. The FFT returns a line in bit-reversed order, so positions ``2m`` and
+``2m+1`` are the frequencies ``k = bitrev7(2m)`` and ``k+64``, and they are written together as
+one pair every two cycles. The two samples of a pair differ only in ``x[6]`` (row line) or
+``y[6]`` (column line), so they fill two slots of one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Pass
+     - Bank reads of line ``i``
+     - Pair writes of line ``i``
+   * - 1
+     - none (the row comes from the input FIFO)
+     - ``(i, k)`` and ``(i, k+64)``
+   * - 2 and 3
+     - ``(0, i)`` to ``(127, i)``
+     - ``(k, i)`` and ``(k+64, i)``
+   * - 4
+     - ``(i, 0)`` to ``(i, 127)``
+     - ``(i, k)`` and ``(i, k+64)``
+   * - drain
+     - ``(i, 0)`` to ``(i, 127)``
+     - those of pass 1 of the next frame, on a row that the drain has started
+
+Bank load
+---------
+
+No pass waits for a bank, so every pass keeps its period of 16,584 cycles and a frame its
+66,336 ("Scarp-FPE design plan", section "Cycle counts"). Each aligned group of 16 reads of a
+row or column (positions ``16g`` to ``16g+15``) touches every bank once, so the 128 reads of a
+line touch each bank eight times and reads always win their bank. The 64 pairs of a line fall
+four to a bank, and each pair takes a read and a write of its word because the banks have no
+write mask. A bank therefore serves 16 accesses for every line of 128 cycles, and a pass makes 32,768
+bank accesses, 2,048 per bank.
+
+The pair write engine holds up to eight pairs and issues the oldest once its bank is free for
+two cycles ("Scarp-FPE design plan", section "Pair write engine"). Pairs ``4j`` to ``4j+3`` of a
+line share ``k[3:0]`` and differ in ``k[5:4]``, and the hashed bank bits put them in four banks.
+The engine can then issue a pair in every cycle, twice the arrival rate, and catches up a pair
+held by a read within its group. In the schedule model no more than three pairs wait when a pair
+arrives, and no pair waits longer than 6 cycles ("Scarp-FPE numerics", section "Pair write
+schedule"). The last store of a pass comes L = 153 cycles after its last read, and the next pass
+starts reading G = 200 cycles after that read, which leaves 47 cycles to empty the queue. With bank
+``a[3:0] ^ b[3:0]`` alone the four pairs would share a bank that takes one pair every two
+cycles, and a drain that waits one or two cycles before every line overflows the queue.
+
+``make memory-map-test`` checks the RTL against the table. A Verilator bench drives ``addr_gen``
+and ``bank_array`` with the macro models through passes 1 to 4 of a frame and the drain beside
+pass 1 of the next frame, with L = 153. It compares every read address and pair write with the
+table, every read sample with the one written by the previous pass, and all sixteen banks with
+the table after each pass, with the RTL's assertions on a full queue and on two accesses to one
+bank enabled. It runs once without waits and once with the drain waiting two cycles before
+every line and the next pass 1 starting 1,000 cycles behind it.
 
 Power and physical
 ==================
