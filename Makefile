@@ -12,9 +12,11 @@ include flow/own_checks.mk
 include flow/handoff.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/units/units.mk
+include tests/memory_map/memory_map.mk
 
 # what CI runs on every landing
-test: model-test bench coverage mutants xcheck ci-place ci-early
+test: model-test units memory-map-check memory-map-test bench coverage mutants xcheck ci-place ci-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
