@@ -1,4 +1,4 @@
-include = "signoff/fpe.limits.toml"
+include = ["signoff/fpe.limits.toml", "signoff/fpe.faults.toml"]
 design = "design.json"
 
 # about 110,000 cells, so every tool gets three times its usual time

@@ -91,6 +91,7 @@ module fpe_tb;
   real period_ns = 1.0;
   real reset_pulse_ns = RESET_PULSE_NS;
   bit throughput_run = 1'b0;
+  bit exact_flags = 1'b0;
 
   // case contents
   int item_kind[$];
@@ -927,6 +928,14 @@ module fpe_tb;
     if (snr_frames_measured != reference_start.size())
       report_error($sformatf("%0d of the %0d SNR frames were measured", snr_frames_measured, reference_start.size()));
 
+    // resets that cut a frame in mid-pass must neither pulse a flag nor leave one out
+    if (exact_flags && done_pulses != complete_trailers)
+      report_error($sformatf("%0d flag_done pulses for %0d complete trailers, exactly one each expected", done_pulses, complete_trailers));
+    if (exact_flags && error_pulses != unknown_packets)
+      report_error($sformatf("%0d flag_error pulses for %0d unknown packets, exactly one each expected", error_pulses, unknown_packets));
+    if (exact_flags && complete_trailers != frames_expected)
+      report_error($sformatf("%0d complete trailers, case.txt expects %0d", complete_trailers, frames_expected));
+
     if (throughput_run) begin
       if (frame_cycles_worst < 0)
         report_error("no two consecutive output frames came without a stall, so the frame period is not measured");
@@ -985,6 +994,7 @@ module fpe_tb;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("period_ns=%f", period_ns));
     throughput_run = case_name == "workload" || $test$plusargs("throughput");
+    exact_flags = case_name == "reset_queue" || $test$plusargs("exact_flags");
     void'($urandom(seed));
 
     // The pulse covers 20 ns, 20 core cycles and 8 stream cycles, whichever is longest.
