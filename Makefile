@@ -2,6 +2,7 @@ PYTHON ?= python3
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/fpe.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test model-test cases bench mutants coverage xcheck ci-early signoff clean
 
@@ -14,9 +15,10 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/units/units.mk
 include tests/memory_map/memory_map.mk
+include tests/gaps/gaps.mk
 
 # what CI runs on every landing
-test: model-test units memory-map-check memory-map-test bench coverage mutants xcheck ci-place ci-early
+test: model-test units gaps memory-map-check memory-map-test bench coverage mutants xcheck ci-place ci-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -40,8 +42,8 @@ ci-early:
 # Every part runs, and the target fails if any part does.
 signoff: flow
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
