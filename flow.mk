@@ -55,7 +55,7 @@ cts: place
 
 grt: cts
 	$(FLOW_STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb -- $(FLOW_LATE_INPUTS) \
-		flow/constraints.tcl -- \
+		flow/constraints.tcl flow/global_route.tcl -- \
 		$(FLOW_LATE_MAKE) do-5_1_grt
 
 route: grt
@@ -64,9 +64,15 @@ route: grt
 
 # The last violations are repaired on the routed database, which the
 # finishing stage then reads as 5_route.odb.
+# If the repair cannot be routed, the routed database goes on unrepaired and
+# eco_failed.txt says so, which the own checks report as a failure, so that
+# sign-off still judges the layout.
 eco: route
 	$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_LATE_INPUTS) flow/eco.tcl -- \
-		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt; \
+		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		|| { cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb \
+		&& echo "the ECO stage failed, see 5_4_eco.log; the routed database went on unrepaired" > $(FLOW_RESULTS)/eco_failed.txt; }'
 
 finish: eco
 	$(FLOW_STAGE) finish eco $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v -- \

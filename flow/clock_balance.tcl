@@ -1,18 +1,27 @@
-# Every register and macro clock pin hangs on one leaf cell (a clock gate or a
-# pad buffer). Each leaf cell is sized so that its sinks arrive nearest the
-# median of all leaves at the slow corner, with the slew at its sinks kept
-# under a bound that holds the typical-corner limit of 60 ps (slews at SS
-# run about 1.5 times those at TT).
 set block [ord::get_db_block]
-set slew_bound 85.0
-set families [dict create \
-  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} \
-  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}]
 
+proc driven_cells {inst} {
+  set cells {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+proc input_arrival {inst} {
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [get_property [get_pins [$inst getName]/$input] arrival_max_rise]
+}
+
+# {mean arrival, worst slew} over the sinks of a leaf cell
 proc leaf_state {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   set arrivals {}
   set slews {}
-  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
@@ -24,10 +33,78 @@ proc leaf_state {inst} {
   return [list $mean [tcl::mathfunc::max {*}$slews]]
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+# Region lines differ in length by up to 300 um, so the regions that the
+# root reaches early get delay buffers ahead of their region buffer, until
+# their latest leaf input is within a step of the latest of all.
+set regions {}
+foreach inst [$block getInsts] {
+  if {[string match core_clk_region* [$inst getName]]} {
+    lappend regions $inst
+  }
 }
+proc region_latest {region} {
+  set latest 0.0
+  foreach branch [driven_cells $region] {
+    foreach leaf [driven_cells $branch] {
+      set latest [expr {max($latest, [input_arrival $leaf])}]
+    }
+  }
+  return $latest
+}
+set latest {}
+foreach region $regions {
+  dict set latest [$region getName] [region_latest $region]
+}
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+proc delay_region {region count} {
+  set name [$region getName]
+  lassign [$region getLocation] x y
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set step 0} {$step < $count} {incr step} {
+    set index [llength [get_cells -quiet ${name}_delay*]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron + 0.3 * ($index + 1)}]] \
+      -buffer_name ${name}_delay$index -net_name ${name}_delay$index
+    set delayed [[$region findITerm A] getNet]
+    $delayed setSigType CLOCK
+    $delayed setNonDefaultRule [[ord::get_db_block] findNonDefaultRule trunk_rule]
+  }
+}
+
+# One delay buffer is timed on the earliest region, and the rest are
+# inserted from that step.
+set earliest [lindex [lsort -real -stride 2 -index 1 $latest] 0]
+set first [$block findInst $earliest]
+delay_region $first 1
+estimate_parasitics -placement
+set step [expr {[region_latest $first] - [dict get $latest $earliest]}]
+dict set latest $earliest [region_latest $first]
+set delays 1
+foreach region $regions {
+  set count [expr {min(10, int(round(($target - [dict get $latest [$region getName]]) / $step)))}]
+  if {$count > 0} {
+    delay_region $region $count
+    incr delays $count
+  }
+}
+estimate_parasitics -placement
+foreach region $regions {
+  dict set latest [$region getName] [region_latest $region]
+}
+puts [format "clock balance regions: delay step %.1f ps" $step]
+puts [format "clock balance regions: %d regions, %d delay buffers, latest leaf input %.1f ps, earliest region %.1f ps" \
+  [llength $regions] $delays $target [tcl::mathfunc::min {*}[dict values $latest]]]
+
+# Every register and macro clock pin hangs on one leaf cell (a clock gate or
+# a pad buffer). Leaf nets are routed on M2 and M3, so the smallest size that
+# keeps their slew under the bound is found with M3's resistance. Among the
+# sizes from there up, each leaf then takes the one whose sinks arrive
+# nearest the common target at the slow corner, with the tree's own estimate.
+set slew_bound 65.0
+set families [dict create \
+  ICG {ICGx2 ICGx3 ICGx4 ICGx5} \
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}]
 
 foreach clock {core_clk stream_clk} {
   set leaves {}
@@ -38,36 +115,66 @@ foreach clock {core_clk stream_clk} {
       lappend leaves $inst
     }
   }
-  set before {}
-  foreach leaf $leaves {
-    lappend before [lindex [leaf_state $leaf] 0]
-  }
-  set target [median $before]
 
-  set after {}
-  set resized 0
+  set_wire_rc -clock -layer M3
+  estimate_parasitics -placement
+  set smallest [dict create]
   foreach leaf $leaves {
-    set original [[$leaf getMaster] getName]
-    regexp {^([A-Z]+)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} $original -> family size vt
+    regexp {^([A-Z]+)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> family size vt
     set cell [get_cells [$leaf getName]]
-    set best ""
-    foreach size [dict get $families $family] {
-      set master ${size}_ASAP7_75t_$vt
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      lassign [leaf_state $leaf] mean slew
-      set score [expr {abs($mean - $target) + ($slew > $slew_bound ? 1000.0 + $slew : 0.0)}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $master $mean]
+    set sizes [dict get $families $family]
+    set chosen [lindex $sizes end]
+    foreach size $sizes {
+      replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+      if {[lindex [leaf_state $leaf] 1] <= $slew_bound} {
+        set chosen $size
+        break
       }
     }
-    replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]] 0]
-    lappend after [lindex [leaf_state $leaf] 0]
-    if {[lindex $best 1] ne $original} {
-      incr resized
-    }
+    dict set smallest [$leaf getName] [lrange $sizes [lsearch $sizes $chosen] end]
+    replace_cell $cell [lindex [get_lib_cells */${chosen}_ASAP7_75t_$vt] 0]
   }
-  puts [format "clock balance %s: %d leaves, %d resized, target %.1f ps, leaf means %.1f to %.1f ps before, %.1f to %.1f ps after" \
-    $clock [llength $leaves] $resized $target \
+
+  # The target is the latest of the leaves' earliest arrivals, which is the
+  # least insertion delay at which every leaf can meet it.
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set before {}
+  set fastest {}
+  foreach leaf $leaves {
+    regexp {^([A-Z]+)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> family size vt
+    lappend before [lindex [leaf_state $leaf] 0]
+    set cell [get_cells [$leaf getName]]
+    set best ""
+    foreach size [dict get $smallest [$leaf getName]] {
+      replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+      set mean [lindex [leaf_state $leaf] 0]
+      if {$best eq "" || $mean < $best} {
+        set best $mean
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+    lappend fastest $best
+  }
+  set target [tcl::mathfunc::max {*}$fastest]
+
+  set after {}
+  foreach leaf $leaves {
+    regexp {^([A-Z]+)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> family size vt
+    set cell [get_cells [$leaf getName]]
+    set best ""
+    foreach size [dict get $smallest [$leaf getName]] {
+      replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+      set mean [lindex [leaf_state $leaf] 0]
+      if {$best eq "" || abs($mean - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($mean - $target)}] $size]
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]_ASAP7_75t_$vt] 0]
+    lappend after [lindex [leaf_state $leaf] 0]
+  }
+  puts [format "clock balance %s: %d leaves, target %.1f ps, leaf means %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    $clock [llength $leaves] $target \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }
