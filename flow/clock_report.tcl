@@ -1,5 +1,5 @@
 # libraries and database
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
@@ -133,10 +133,106 @@ foreach pin $sinks {
   }
 }
 
+# {worst slew, pin, pins over the limit} of the sinks of one clock
+set slew_limit 60.0
+set slews {}
+foreach pin $sinks {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  foreach clock $clocks {
+    set clock [get_name $clock]
+    dict incr slews $clock,pins
+    if {$slew > $slew_limit} {
+      dict incr slews $clock,over
+    }
+    if {![dict exists $slews $clock,worst] || $slew > [lindex [dict get $slews $clock,worst] 0]} {
+      dict set slews $clock,worst [list $slew [get_full_name $pin]]
+    }
+  }
+}
+
+# The path to the latest core sink is walked back cell by cell to the port,
+# so that each segment's share of the insertion delay can be read.
+proc arrival_at {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set segments {}
+if {[dict exists $figures core_clk,latest]} {
+  set name [lindex [dict get $figures core_clk,latest] 1]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  while {$iterm ne "NULL"} {
+    set load_arrival [arrival_at $iterm]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend segments [list port [[$iterm getNet] getName] 0.0 $load_arrival]
+      break
+    }
+    set inst [$driver getInst]
+    set output_arrival [arrival_at $driver]
+    set input [clock_input $inst]
+    set input_arrival [expr {$input eq "NULL" ? 0.0 : [arrival_at $input]}]
+    lappend segments [list [$inst getName] [[$inst getMaster] getName] $input_arrival $output_arrival $load_arrival]
+    set iterm $input
+  }
+}
+
+# slowest leaf cells by their latest sink
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match core_clk_pad* [$inst getName]] && ![string match ICG* $master]} {
+    continue
+  }
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  set latest 0.0
+  foreach sink [[$output getNet] getITerms] {
+    if {![$sink isOutputSignal]} {
+      set latest [expr {max($latest, [arrival_at $sink])}]
+    }
+  }
+  lappend leaves [list [$inst getName] $master $latest]
+}
+
 # report
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "database $::env(ODB_FILE)"
+puts $report "corner $::env(CLOCK_CORNER)"
 puts $report "parasitics $parasitics"
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  if {[dict exists $slews $clock,worst]} {
+    lassign [dict get $slews $clock,worst] slew pin
+    puts $report [format "slew %s worst %.1f %s over %d of %d" $clock $slew $pin \
+      [expr {[dict exists $slews $clock,over] ? [dict get $slews $clock,over] : 0}] [dict get $slews $clock,pins]]
+  }
+}
+foreach segment [lreverse $segments] {
+  if {[lindex $segment 0] eq "port"} {
+    puts $report [format "segment port %s wire to %.1f" [lindex $segment 1] [lindex $segment 3]]
+  } else {
+    lassign $segment inst master input_arrival output_arrival load_arrival
+    puts $report [format "segment %s %s in %.1f out %.1f cell %.1f wire %.1f" $inst $master \
+      $input_arrival $output_arrival [expr {$output_arrival - $input_arrival}] [expr {$load_arrival - $output_arrival}]]
+  }
+}
+foreach leaf [lrange [lsort -real -decreasing -index 2 $leaves] 0 4] {
+  puts $report [format "slowest_leaf %s %s %.1f" {*}$leaf]
+}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set line "clock $clock"
   foreach kind {flops macro_pins} {

@@ -1,5 +1,6 @@
 ODB ?= build/flow/results/asap7/fpe/base/6_final.odb
 SPEF ?=
+DEF ?=
 PLATFORM ?= build/flow/platform/asap7
 OWN_DIR ?= build/own
 OWN_TIMEOUT ?= 1200
@@ -8,16 +9,23 @@ OWN_TIMEOUT ?= 1200
 
 # The slow libraries are taken from the flow's own settings, read with the
 # platform copy under test.
-own-checks: export SLOW_LIB_FILES = $(shell $(MAKE) -s --no-print-directory -f flow/config.mk -f $(PLATFORM)/config.mk \
+own_libs = $(shell $(MAKE) -s --no-print-directory -f flow/config.mk -f $(PLATFORM)/config.mk \
 	PLATFORM=asap7 PLATFORM_DIR=$(abspath $(PLATFORM)) \
-	--eval 'own-slow-libs: ; @echo $$(SLOW_LIB_FILES)' own-slow-libs)
+	--eval 'own-libs: ; @echo $$($(1))' own-libs)
+own-checks: export SLOW_LIB_FILES = $(call own_libs,SLOW_LIB_FILES)
+own-checks: export TYPICAL_LIB_FILES = $(call own_libs,TC_NLDM_LIB_FILES) $(call own_libs,ADDITIONAL_LIBS)
 
 # A failed or timed-out timing run leaves its report incomplete, and
 # own_checks.py fails on that, so the recipe goes on to the other checks.
 own-checks:
 	mkdir -p $(OWN_DIR)
-	rm -f $(OWN_DIR)/clock.txt $(OWN_DIR)/own_checks.txt
+	rm -f $(OWN_DIR)/clock.txt $(OWN_DIR)/clock_typical.txt $(OWN_DIR)/own_checks.txt
 	-ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/func.sdc CLOCK_REPORT=$(OWN_DIR)/clock.txt \
+		CLOCK_CORNER=slow LIB_FILES="$$SLOW_LIB_FILES" \
 		timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/clock_report.tcl > $(OWN_DIR)/clock.log 2>&1
-	openroad -python -exit -no_splash -no_init flow/own_checks.py --odb $(ODB) --platform $(PLATFORM) \
-		--clock-report $(OWN_DIR)/clock.txt --clock-log $(OWN_DIR)/clock.log --report $(OWN_DIR)/own_checks.txt
+	-ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/func.sdc CLOCK_REPORT=$(OWN_DIR)/clock_typical.txt \
+		CLOCK_CORNER=typical LIB_FILES="$$TYPICAL_LIB_FILES" \
+		timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/clock_report.tcl > $(OWN_DIR)/clock_typical.log 2>&1
+	openroad -python -exit -no_splash -no_init flow/own_checks.py --odb $(ODB) --platform $(PLATFORM) $(if $(DEF),--def $(DEF)) \
+		--clock-report $(OWN_DIR)/clock.txt --clock-log $(OWN_DIR)/clock.log \
+		--typical-report $(OWN_DIR)/clock_typical.txt --report $(OWN_DIR)/own_checks.txt

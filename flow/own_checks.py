@@ -11,6 +11,11 @@ CORE_CLOCK = "core_clk"
 INFORMATION_CLOCKS = ["stream_clk"]
 MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
+MAX_TYPICAL_SLEW_PS = 60.0
+DISTRIBUTION_NETS = re.compile(r"^core_clk_(root|line|region|branch)")
+DISTRIBUTION_RULE = "trunk_rule"
+DISTRIBUTION_LAYERS = {"M6", "M7"}
+MIN_DISTRIBUTION_SHARE = 0.9
 CORE_MACRO_CLOCK_PINS = 22
 SLVT_SHARE = 0.25
 WITHDRAWN = "fakeram7_256x256"
@@ -24,6 +29,8 @@ parser.add_argument("--odb", required=True, type=Path)
 parser.add_argument("--platform", required=True, type=Path)
 parser.add_argument("--clock-report", required=True, type=Path)
 parser.add_argument("--clock-log", type=Path)
+parser.add_argument("--typical-report", required=True, type=Path)
+parser.add_argument("--def", dest="def_file", type=Path)
 parser.add_argument("--report", required=True, type=Path)
 args = parser.parse_args()
 
@@ -100,12 +107,76 @@ def clock_tree():
     if unclocked is None:
         raise RuntimeError(f"{args.clock_report} does not count the unclocked sinks")
     check(unclocked.group(1) == "0", f"register and macro clock pins without a clock arrival {unclocked.group(1)}{unclocked.group(2).rstrip()} (none)")
+    for match in re.finditer(r"^segment (.+)$", text, re.M):
+        say(f"      segment {match.group(1)}")
+    for match in re.finditer(r"^slowest_leaf (.+)$", text, re.M):
+        say(f"      slowest leaf {match.group(1)}")
     for name in INFORMATION_CLOCKS:
         if name in clocks and clocks[name][2] is not None:
             flops, macro_pins, latest, latest_pin, earliest, _ = clocks[name]
             say(f"      {name} insertion delay {latest:.1f} ps, skew {latest - earliest:.1f} ps over {flops} flop and {macro_pins} macro clock pins (no limit)")
         else:
             say(f"      {name} has no arrivals")
+
+
+# clock slew at the typical corner, at every register and macro clock pin
+def typical_slew():
+    if not args.typical_report.is_file():
+        raise RuntimeError(f"{args.typical_report} was not written")
+    text = args.typical_report.read_text()
+    if not re.search(r"^complete$", text, re.M) or not re.search(r"^corner typical$", text, re.M):
+        raise RuntimeError(f"{args.typical_report} is incomplete or not of the typical corner")
+    found = set()
+    for match in re.finditer(r"^slew (\S+) worst (\S+) (\S+) over (\d+) of (\d+)$", text, re.M):
+        clock, worst, pin, over, pins = match.groups()
+        found.add(clock)
+        check(float(worst) <= MAX_TYPICAL_SLEW_PS and over == "0",
+              f"{clock} slew at the typical corner {float(worst):.1f} ps at {pin}, {over} of {pins} clock pins over (at most {MAX_TYPICAL_SLEW_PS:g} ps)")
+    for clock in [CORE_CLOCK] + INFORMATION_CLOCKS:
+        if clock not in found:
+            raise RuntimeError(f"{args.typical_report} gives no slew for {clock}")
+
+
+# distribution nets keep their rule and their layers on the routed layout
+def distribution_routing():
+    if args.def_file is None or not args.def_file.is_file():
+        raise RuntimeError("no routed DEF was given, so the rule and layers of the clock distribution were not read")
+    text = args.def_file.read_text()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    length = {}
+    without_rule = []
+    count = 0
+    for entry in nets.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name or not DISTRIBUTION_NETS.match(name.group(1)):
+            continue
+        count += 1
+        if not re.search(rf"\+\s+NONDEFAULTRULE\s+{DISTRIBUTION_RULE}\b", entry):
+            without_rule.append(name.group(1))
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+\d+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)", entry):
+            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            previous = None
+            for x, y in coordinates:
+                x = previous[0] if x == "*" else float(x)
+                y = previous[1] if y == "*" else float(y)
+                if previous is not None:
+                    length[layer] = length.get(layer, 0.0) + (abs(x - previous[0]) + abs(y - previous[1])) / scale
+                previous = (x, y)
+    if count == 0:
+        raise RuntimeError(f"no clock distribution net in {args.def_file}")
+    total = sum(length.values())
+    upper = sum(value for layer, value in length.items() if layer in DISTRIBUTION_LAYERS)
+    layers = ", ".join(f"{layer} {value:.0f} um" for layer, value in sorted(length.items()))
+    check(not without_rule, f"{count - len(without_rule)} of {count} clock distribution nets carry {DISTRIBUTION_RULE} {without_rule[:3]}")
+    check(total > 0 and upper >= MIN_DISTRIBUTION_SHARE * total,
+          f"clock distribution wire {upper:.0f} of {total:.0f} um on M6 and M7 ({layers}; at least {100 * MIN_DISTRIBUTION_SHARE:g}%)")
+
+
+# the ECO stage leaves a note when it passed the routed database on unrepaired
+def eco_stage():
+    marker = args.odb.parent / "eco_failed.txt"
+    check(not marker.exists(), f"ECO stage failure note in {args.odb.parent}: {marker.read_text().strip() if marker.exists() else 'none'}")
 
 
 # threshold voltage
@@ -161,6 +232,9 @@ def withdrawn_macro():
 
 
 guarded("clock tree", clock_tree)
+guarded("typical clock slew", typical_slew)
+guarded("clock distribution routing", distribution_routing)
+guarded("ECO stage", eco_stage)
 guarded("SLVT share", slvt_share)
 guarded("utilization", utilization)
 guarded("withdrawn macro", withdrawn_macro)
