@@ -104,7 +104,28 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
+
+# An incremental route can stop on a pin without an access point on a net
+# that was not touched (DRT-1231). Such nets lose their wires as well, and
+# the route runs again.
+proc route_once {} {
+  return [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0} message]
+}
+for {set attempt 1} {[set failed [route_once]]} {incr attempt} {
+  set released 0
+  foreach {- inst term} [regexp -all -inline {access point for (\S+)/([^/\s(]+)} $::errorInfo] {
+    set iterm [[$block findInst $inst] findITerm $term]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts "eco: detailed routing stopped on attempt $attempt, $released more nets released"
+  if {$released == 0 || $attempt == 3} {
+    error "eco: detailed routing failed: [lindex [split $::errorInfo \n] 0]"
+  }
+}
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
 }

@@ -4,6 +4,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 
 # A stage's stamp covers its inputs' content, FLOW_STAMP_SETTINGS and the
@@ -48,16 +49,18 @@ def main():
     for path in [stamp_path] + outputs:
         if os.path.exists(path):
             os.remove(path)
-    print(f"stage {stage}: running", flush=True)
+    start = time.time()
+    print(f"stage {stage}: running from {time.strftime('%H:%M:%S')}", flush=True)
     result = subprocess.run(command)
     if result.returncode != 0:
-        sys.exit(f"stage {stage}: failed with exit code {result.returncode}")
+        sys.exit(f"stage {stage}: failed with exit code {result.returncode} after {time.time() - start:.0f} s")
     missing = [path for path in outputs if not os.path.exists(path)]
     if missing:
         sys.exit(f"stage {stage}: no {' '.join(missing)}")
     os.makedirs(stamp_dir, exist_ok=True)
     with open(stamp_path, "w") as handle:
         handle.write(wanted + "\n")
+    print(f"stage {stage}: done in {time.time() - start:.0f} s", flush=True)
 
 
 if __name__ == "__main__":
