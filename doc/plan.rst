@@ -330,45 +330,67 @@ words (qualified by those pointers), the admission grant (a level through a sync
 each domain's reset as seen by the other.
 
 The core tree must arrive within 350 ps of insertion and 80 ps of skew at SS, over flops and
-macro clock pins. The budget from the corner entry is:
+macro clock pins, with a clock slew of at most 60 ps at every register clock pin at TT. The
+stream tree has the same skew and slew limits. The farthest core sinks are the output FIFO write
+clocks at the east edge and the east end of the band, about 430 um from the ``core_clk`` port in
+the southwest corner. The budget to them, at SS on the present outline, is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Delay
-   * - port driver
-     - about 37 ps
-   * - LVT trunk on M7 to a root near the bank hub, about 43 ps per 100 um
-     - about 150 ps for 350 um
-   * - clock gate
-     - about 53 ps
-   * - leaf stage
+   * - Segment
+     - Cells and wire
+     - Delay at SS
+   * - port to root buffer
+     - port wire, ``BUFx16f`` SLVT at the port
      - about 40 ps
-   * - total to a sink 350 um from the corner
-     - about 280 ps
+   * - root to line head
+     - short stub to one head buffer a line, ``BUFx16f`` SLVT
+     - about 30 ps
+   * - line to the region
+     - ``BUFx16f`` SLVT every 110 um on M6 and M7, up to 390 um
+     - about 30 ps a stage, 90 to 120 ps
+   * - region buffer and net
+     - ``BUFx16f`` SLVT, up to 8 branch buffers within 100 um
+     - about 30 ps
+   * - branch buffer and net
+     - ``BUFx12f`` SLVT, up to 8 leaf cells within 40 um
+     - about 27 ps
+   * - leaf cell
+     - clock gate (``ICGx2`` to ``ICGx5``) or pad buffer
+     - 40 to 55 ps
+   * - leaf net
+     - at most 20 registers within 25 um, on M2 and M3
+     - about 5 ps
+   * - total to the farthest sinks
+     -
+     - about 300 ps
 
-Every core sink lies within about 350 um of the corner. The tree and the clock gates are LVT.
-Gates are cloned so that each drives one leaf group of about 32 flops, and the ungated
-branches (macro clock pins, flag registers) are padded by one gate delay to arrive with the
-gated flops.
+The clock-tree scripts of the flow build the core tree in four steps:
 
-The tree is built in four steps by the clock-tree scripts of the flow:
-
-#. A trunk of ``BUFx16f`` buffers runs from a buffer at the ``core_clk`` port north along the
-   west edge and east along the band to the root buffer at the centre of the bank array, one
-   buffer about every 90 um.
 #. Every sink gets exactly one leaf cell. The 112 clock gates are cloned so that each clone
-   drives one group of at most 32 registers, split by location. The ungated registers are
-   grouped the same way behind a pad buffer each, and each macro clock pin has a pad buffer of
-   its own. The stream clock has pads only, grouped by island.
-#. The tree builder balances the root net (and the ``stream_clk`` port net) to the leaf cells'
-   clock inputs.
-#. Each leaf cell is then sized so that its sinks arrive nearest the median of all leaves at the
-   slow corner, with the slew at its sinks below 85 ps at SS, which holds the 60 ps limit at
-   the typical corner.
+   drives one group of at most 20 registers spanning at most 25 um, split by location. The
+   ungated registers are grouped the same way behind a pad buffer each, and each macro clock
+   pin has a pad buffer of its own.
+#. Leaf cells are grouped into branches (at most 8 within 40 um) and branches into regions (at
+   most 8 within 100 um). The branch and region buffers are placed at the member nearest the
+   middle of their group.
+#. A root buffer at the port drives one head buffer for each region. From its head, each line
+   runs north in a column of its own (1.5 um apart) to the region's row and then east, with a
+   repeater every 110 um, so that no path turns back on itself. A repeater that would land on a
+   macro slides back along its line. The root net, the lines and the region and branch nets
+   carry a rule of double width and spacing and are routed on M6 and M7. Leaf nets are routed on the
+   signal layers.
+#. Regions that the root reaches early get ``BUFx4f`` delay buffers ahead of their region
+   buffer, until their latest leaf input is within one step (about 20 ps) of the latest of all.
+   Each leaf cell is then sized, first to the smallest size that keeps its sinks' slew under
+   65 ps at SS with M3's resistance on the leaf net, and then, from there up, to the size whose
+   sinks arrive nearest the latest of the leaves' earliest arrivals.
 
-Clock wires are routed on M4 to M7, and the flow estimates them on M5 before routing.
+The stream clock has pads only, grouped by island with the same bounds, and the tree builder
+balances its port net to them. The flow estimates clock wires on M5 until global routing, and
+then from the global routes. The tree is judged at both points before detailed routing, which
+starts only with the insertion estimate under 330 ps.
 
 Resets
 ======
