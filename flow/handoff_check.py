@@ -14,6 +14,13 @@ args = parser.parse_args()
 
 failures = []
 
+# planned edges of the floorplan, by port prefix
+PLANNED_EDGES = [("in_", "west"), ("flag_", "west"), ("stream_", "west"), ("out_", "east"),
+                 ("scan_", "south"), ("core_", "south")]
+SUPPLIES = ["VDD", "VSS"]
+EDGE_UM = 1.0
+CORNER_UM = 20.0
+
 
 def check(passed, text):
     print(("pass  " if passed else "FAIL  ") + text)
@@ -70,6 +77,34 @@ for view in [view for view in args.views if view.endswith(".lef")]:
     pins = set(name.replace("\\", "") for name in re.findall(r"^\s*PIN\s+(\S+)", macro.group(1), re.M)) if macro else set()
     missing = sorted(ports - pins)
     check(ports and not missing, f"{view} has a pin for each of the {len(ports)} ports {missing[:4]}")
+
+    # each signal pin on its planned edge, the core clock at the southwest corner
+    wrong = []
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\S+", macro.group(1) if macro else "", re.S | re.M):
+        base = re.sub(r"\[.*", "", name.replace("\\", ""))
+        if base in SUPPLIES:
+            continue
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", body)
+        if rect is None:
+            wrong.append(f"{name} (no shape)")
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect.groups())
+        edges = {"west": x0 < EDGE_UM, "east": x1 > die_size[0] - EDGE_UM, "south": y0 < EDGE_UM, "north": y1 > die_size[1] - EDGE_UM}
+        planned = next((edge for prefix, edge in PLANNED_EDGES if base.startswith(prefix)), None)
+        if planned is None or not edges[planned] or (base == "core_clk" and x0 > CORNER_UM):
+            wrong.append(name)
+    check(not wrong, f"{view} places every signal pin on its planned edge and core_clk within {CORNER_UM:g} um of the southwest corner {wrong[:4]}")
+
+    # supply pins on M8 and M9, obstructions over M1 to M7
+    for supply in SUPPLIES:
+        pin = re.search(rf"^\s*PIN\s+{supply}\s*$(.*?)^\s*END\s+{supply}\s*$", macro.group(1) if macro else "", re.S | re.M)
+        layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", pin.group(1), re.M)) if pin else set()
+        check({"M8", "M9"} <= layers, f"{view} has {supply} pin shapes on M8 and M9 (found {sorted(layers)})")
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1) if macro else "", re.S | re.M)
+    covered = set(re.findall(r"^\s*LAYER\s+(\S+)", obstruction.group(1), re.M)) if obstruction else set()
+    routing = {f"M{level}" for level in range(1, 8)}
+    check(routing <= covered and not covered & {"M8", "M9"},
+          f"{view} obstructs M1 to M7 and leaves M8 and M9 to the top (obstructed {sorted(covered & (routing | {'M8', 'M9'}))})")
 
 # timing views against the netlist
 for view in [view for view in args.views if view.endswith(".lib")]:

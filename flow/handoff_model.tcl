@@ -4,7 +4,11 @@ read_db $::env(HANDOFF_ODB)
 # Only this corner's libraries are loaded, because with several corners in
 # one session write_timing_model gives every view the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+set libraries [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  fast $::env(FAST_LIB_FILES)]
+foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
 
@@ -28,4 +32,5 @@ if {$::env(HANDOFF_PARASITICS) eq "placement"} {
   read_spef $::env(HANDOFF_SPEF)
 }
 
-write_timing_model -library_name fpe_$corner $::env(HANDOFF_LIB)
+set name [expr {[info exists ::env(HANDOFF_LIBRARY)] ? $::env(HANDOFF_LIBRARY) : "fpe_$corner"}]
+write_timing_model -library_name $name $::env(HANDOFF_LIB)

@@ -11,4 +11,8 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-write_verilog -remove_cells $physical_only $::env(HANDOFF_NETLIST)
+if {$::env(HANDOFF_SUPPLY)} {
+  write_verilog -include_pwr_gnd -remove_cells $physical_only $::env(HANDOFF_NETLIST)
+} else {
+  write_verilog -remove_cells $physical_only $::env(HANDOFF_NETLIST)
+}

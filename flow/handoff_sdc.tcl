@@ -8,7 +8,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 # name no register inside the block.
 set constraints $::env(HANDOFF_SDC)
 read_sdc $constraints
-set written $::env(HANDOFF_WORK)/func_written.sdc
+set written $::env(HANDOFF_WORK)/[file rootname [file tail $constraints]]_written.sdc
 write_sdc -no_timestamp $written
 
 # Exceptions on inner pins and the derates belong to the block's own timing,
