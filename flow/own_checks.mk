@@ -14,18 +14,22 @@ own_libs = $(shell $(MAKE) -s --no-print-directory -f flow/config.mk -f $(PLATFO
 	--eval 'own-libs: ; @echo $$($(1))' own-libs)
 own-checks: export SLOW_LIB_FILES = $(call own_libs,SLOW_LIB_FILES)
 own-checks: export TYPICAL_LIB_FILES = $(call own_libs,TC_NLDM_LIB_FILES) $(call own_libs,ADDITIONAL_LIBS)
+own-checks: export FAST_LIB_FILES = $(call own_libs,FAST_LIB_FILES)
 
 # A failed or timed-out timing run leaves its report incomplete, and
 # own_checks.py fails on that, so the recipe goes on to the other checks.
 own-checks:
 	mkdir -p $(OWN_DIR)
-	rm -f $(OWN_DIR)/clock.txt $(OWN_DIR)/clock_typical.txt $(OWN_DIR)/own_checks.txt
+	rm -f $(OWN_DIR)/clock.txt $(OWN_DIR)/clock_typical.txt $(OWN_DIR)/clock_fast.txt $(OWN_DIR)/own_checks.txt
 	-ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/func.sdc CLOCK_REPORT=$(OWN_DIR)/clock.txt \
 		CLOCK_CORNER=slow LIB_FILES="$$SLOW_LIB_FILES" \
 		timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/clock_report.tcl > $(OWN_DIR)/clock.log 2>&1
 	-ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/func.sdc CLOCK_REPORT=$(OWN_DIR)/clock_typical.txt \
 		CLOCK_CORNER=typical LIB_FILES="$$TYPICAL_LIB_FILES" \
 		timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/clock_report.tcl > $(OWN_DIR)/clock_typical.log 2>&1
+	-ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/func.sdc CLOCK_REPORT=$(OWN_DIR)/clock_fast.txt \
+		CLOCK_CORNER=fast LIB_FILES="$$FAST_LIB_FILES" \
+		timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/clock_report.tcl > $(OWN_DIR)/clock_fast.log 2>&1
 	openroad -python -exit -no_splash -no_init flow/own_checks.py --odb $(ODB) --platform $(PLATFORM) $(if $(DEF),--def $(DEF)) \
 		--clock-report $(OWN_DIR)/clock.txt --clock-log $(OWN_DIR)/clock.log \
-		--typical-report $(OWN_DIR)/clock_typical.txt --report $(OWN_DIR)/own_checks.txt
+		--typical-report $(OWN_DIR)/clock_typical.txt --fast-report $(OWN_DIR)/clock_fast.txt --report $(OWN_DIR)/own_checks.txt

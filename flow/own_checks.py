@@ -30,6 +30,7 @@ parser.add_argument("--platform", required=True, type=Path)
 parser.add_argument("--clock-report", required=True, type=Path)
 parser.add_argument("--clock-log", type=Path)
 parser.add_argument("--typical-report", required=True, type=Path)
+parser.add_argument("--fast-report", required=True, type=Path)
 parser.add_argument("--def", dest="def_file", type=Path)
 parser.add_argument("--report", required=True, type=Path)
 args = parser.parse_args()
@@ -137,6 +138,20 @@ def typical_slew():
             raise RuntimeError(f"{args.typical_report} gives no slew for {clock}")
 
 
+# insertion and skew at the typical and fast corners, for the top's clock budget
+def other_corners():
+    for report in (args.typical_report, args.fast_report):
+        if not report.is_file():
+            raise RuntimeError(f"{report} was not written")
+        text = report.read_text()
+        corner = re.search(r"^corner (\S+)$", text, re.M)
+        if not re.search(r"^complete$", text, re.M) or corner is None:
+            raise RuntimeError(f"{report} is incomplete")
+        for match in re.finditer(r"^clock (\S+) flops (\d+) macro_pins (\d+) latest (\S+) (\S+) earliest (\S+) (\S+)$", text, re.M):
+            name, flops, macro_pins, latest, _, earliest, _ = match.groups()
+            say(f"      {name} at the {corner.group(1)} corner: insertion delay {float(latest):.1f} ps, skew {float(latest) - float(earliest):.1f} ps (no limit)")
+
+
 # distribution nets keep their rule and their layers on the routed layout
 def distribution_routing():
     if args.def_file is None or not args.def_file.is_file():
@@ -234,6 +249,7 @@ def withdrawn_macro():
 guarded("clock tree", clock_tree)
 guarded("typical clock slew", typical_slew)
 guarded("clock distribution routing", distribution_routing)
+guarded("other corners", other_corners)
 guarded("ECO stage", eco_stage)
 guarded("SLVT share", slvt_share)
 guarded("utilization", utilization)
