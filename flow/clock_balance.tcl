@@ -27,7 +27,7 @@ proc leaf_state {inst} {
     }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lappend arrivals [get_property $pin arrival_max_rise]
-    lappend slews [get_property $pin slew_max_rise]
+    lappend slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   return [list $mean [tcl::mathfunc::max {*}$slews]]
@@ -35,10 +35,12 @@ proc leaf_state {inst} {
 
 # Region lines differ in length by up to 300 um, so the regions that the
 # root reaches early get delay buffers ahead of their region buffer, until
-# their latest leaf input is within a step of the latest of all.
+# their latest leaf input is within a step of the latest of all. The buffers
+# are SLVT like the lines, so that the regions track each other over the
+# corners.
 set regions {}
 foreach inst [$block getInsts] {
-  if {[string match core_clk_region* [$inst getName]]} {
+  if {[regexp {^core_clk_region\d+$} [$inst getName]]} {
     lappend regions $inst
   }
 }
@@ -63,7 +65,7 @@ proc delay_region {region count} {
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   for {set step 0} {$step < $count} {incr step} {
     set index [llength [get_cells -quiet ${name}_delay*]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/A] \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $name/A] \
       -location [list [expr {$x / $micron}] [expr {$y / $micron + 0.3 * ($index + 1)}]] \
       -buffer_name ${name}_delay$index -net_name ${name}_delay$index
     set delayed [[$region findITerm A] getNet]
@@ -72,8 +74,9 @@ proc delay_region {region count} {
   }
 }
 
-# One delay buffer is timed on the earliest region, and the rest are
-# inserted from that step.
+# One delay buffer is timed on the earliest region and the rest are inserted
+# from that step. A later buffer adds less than the first, so the regions are
+# timed again and topped up once.
 set earliest [lindex [lsort -real -stride 2 -index 1 $latest] 0]
 set first [$block findInst $earliest]
 delay_region $first 1
@@ -81,16 +84,18 @@ estimate_parasitics -placement
 set step [expr {[region_latest $first] - [dict get $latest $earliest]}]
 dict set latest $earliest [region_latest $first]
 set delays 1
-foreach region $regions {
-  set count [expr {min(10, int(round(($target - [dict get $latest [$region getName]]) / $step)))}]
-  if {$count > 0} {
-    delay_region $region $count
-    incr delays $count
+foreach pass {1 2} {
+  foreach region $regions {
+    set count [expr {min(10, int(round(($target - [dict get $latest [$region getName]]) / $step)))}]
+    if {$count > 0} {
+      delay_region $region $count
+      incr delays $count
+    }
   }
-}
-estimate_parasitics -placement
-foreach region $regions {
-  dict set latest [$region getName] [region_latest $region]
+  estimate_parasitics -placement
+  foreach region $regions {
+    dict set latest [$region getName] [region_latest $region]
+  }
 }
 puts [format "clock balance regions: delay step %.1f ps" $step]
 puts [format "clock balance regions: %d regions, %d delay buffers, latest leaf input %.1f ps, earliest region %.1f ps" \
@@ -119,17 +124,22 @@ foreach clock {core_clk stream_clk} {
   set_wire_rc -clock -layer M3
   estimate_parasitics -placement
   set smallest [dict create]
+  set unmet 0
   foreach leaf $leaves {
     regexp {^([A-Z]+)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> family size vt
     set cell [get_cells [$leaf getName]]
     set sizes [dict get $families $family]
-    set chosen [lindex $sizes end]
+    set chosen ""
     foreach size $sizes {
       replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
       if {[lindex [leaf_state $leaf] 1] <= $slew_bound} {
         set chosen $size
         break
       }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $sizes end]
+      incr unmet
     }
     dict set smallest [$leaf getName] [lrange $sizes [lsearch $sizes $chosen] end]
     replace_cell $cell [lindex [get_lib_cells */${chosen}_ASAP7_75t_$vt] 0]
@@ -153,7 +163,7 @@ foreach clock {core_clk stream_clk} {
         set best $mean
       }
     }
-    replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+    replace_cell $cell [lindex [get_lib_cells */[lindex [dict get $smallest [$leaf getName]] 0]_ASAP7_75t_$vt] 0]
     lappend fastest $best
   }
   set target [tcl::mathfunc::max {*}$fastest]
@@ -173,6 +183,7 @@ foreach clock {core_clk stream_clk} {
     replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]_ASAP7_75t_$vt] 0]
     lappend after [lindex [leaf_state $leaf] 0]
   }
+  puts "clock balance $clock: $unmet leaves over the slew bound at their largest size"
   puts [format "clock balance %s: %d leaves, target %.1f ps, leaf means %.1f to %.1f ps before, %.1f to %.1f ps after" \
     $clock [llength $leaves] $target \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \

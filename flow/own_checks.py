@@ -114,10 +114,12 @@ def clock_tree():
         say(f"      slowest leaf {match.group(1)}")
     for name in INFORMATION_CLOCKS:
         if name in clocks and clocks[name][2] is not None:
-            flops, macro_pins, latest, latest_pin, earliest, _ = clocks[name]
-            say(f"      {name} insertion delay {latest:.1f} ps, skew {latest - earliest:.1f} ps over {flops} flop and {macro_pins} macro clock pins (no limit)")
+            flops, macro_pins, latest, latest_pin, earliest, earliest_pin = clocks[name]
+            say(f"      {name} insertion delay {latest:.1f} ps at {latest_pin} over {flops} flop and {macro_pins} macro clock pins (no limit)")
+            check(latest - earliest <= MAX_SKEW_PS,
+                  f"{name} skew {latest - earliest:.1f} ps between late arrivals, earliest {earliest:.1f} ps at {earliest_pin} (at most {MAX_SKEW_PS:g} ps)")
         else:
-            say(f"      {name} has no arrivals")
+            raise RuntimeError(f"{args.clock_report} gives no arrivals for {name}")
 
 
 # clock slew at the typical corner, at every register and macro clock pin

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The reference pins of the port budgets are picked again on the balanced tree.
+source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 report_clock_latency -clocks {core_clk stream_clk} -scenes slow
 
