@@ -7,7 +7,10 @@ mode changes, and budgets, by working concrete cases through it. Each finding be
 failing case of the plan as it stood, the fix that the plan now carries, and the test or run
 that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases in
 ``tests/cases``). Findings 11 to 13 came from a second reading of the plan and the requirements, and finding
-14 from the schedule model of the bank accesses.
+14 from the schedule model of the bank accesses. Findings 15 to 22 came from a reading of the core
+clock-tree plan ("Scarp-FPE design plan", section "Clocks") and its scripts against the budget,
+before the tree's first detailed routing, on the trial of that tree on the placement of the
+first full pass (run record "Clock tree from the corner").
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +125,8 @@ that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases i
      - high
      - The packet is collected in a receive buffer and copied to staging in one cycle at its
        last beat. A reset discards the buffer and leaves staging whole.
-     - bench run ``packets`` (core reset inside a configuration packet, then a frame)
+     - gap bench case ``reset_config`` (``make gaps``); the ``packets`` run resets before the
+       parser takes a payload beat and does not reach this case
    * - 14
      - With bank ``a[3:0] ^ b[3:0]``, pairs ``4j`` to ``4j+3`` of a line share ``k[3:0]`` and so
        one bank, which takes a pair every two cycles, their arrival rate. A drain that waits two
@@ -137,3 +141,65 @@ that covers it. Bench runs are named after their case (``tb/fpe_tb.sv``, cases i
      - model test ``test_two_cycle_drain_waits_keep_the_queue_short`` and the drain wait tests
        beside it (waits of 1 to 40 cycles a line), the schedule sweep
        (``python3 model/schedule_sweep.py``) and the queue assertion in every bench run
+   * - 15
+     - Region delay buffers were counted from the step of the first one, which overstates each
+       later buffer, so regions with many buffers ended up to 22 ps early. The search for each
+       leaf's fastest size left the leaf before it at its largest size.
+     - medium
+     - The regions are timed again after the first insertion and topped up once, and each leaf
+       goes back to its smallest allowed size after the search.
+     - core skew in the own clock report of the clean rebuild
+   * - 16
+     - The leaf slew bound (65 ps at SS on M3's resistance) was read on the rising edge only, and
+       a leaf that met it at no size kept its largest size without notice. On the trial, 4,785
+       register clock pins stayed over 60 ps at SS, and the estimate from the global routes read
+       86.3 ps, about 59 ps at TT.
+     - medium
+     - The bound is read on the worse edge and the leaves that miss it at every size are counted
+       in the flow log.
+     - typical-corner slew in the own checks and sign-off's ``clocks`` on the clean rebuild
+   * - 17
+     - Timing repair after the tree used the port budgets' reference pins picked before the
+       balance, so the registers on port paths were timed against a mean that the balance then
+       moved.
+     - medium
+     - The constraints are read again after the balance.
+     - sign-off's ``clocks`` (registers on port paths within 5% of the period or 30 ps of the
+       mean) and ``slack`` on the clean rebuild
+   * - 18
+     - The global-routing trials read the constraints after routing, so no net was a clock net
+       there and the M6 and M7 range of the distribution was never exercised.
+     - high
+     - A trial with the flow's order and settings: clock nets known, M6 and M7 reserve 0.10,
+       double width. It converged without overflow after the router dropped the rule of one
+       branch net; M7 carried 1.24% of its tracks, so the leaf nets stayed on the signal layers.
+     - the clean rebuild's global routing, and the rule and layer check of the own checks on its
+       routed DEF
+   * - 19
+     - The region delay buffers were LVT in an SLVT trunk, so the balance of the regions moved
+       with the corner.
+     - medium
+     - The delay buffers are SLVT.
+     - insertion and skew at TT and FF in the own checks of the clean rebuild
+   * - 20
+     - The stream tree had 77.1 ps of skew at the tree estimate, and the own checks printed it
+       without a limit.
+     - medium
+     - The own checks hold the stream skew to 80 ps as well.
+     - own checks of the clean rebuild
+   * - 21
+     - The line to the output FIFO runs east inside the south bank row over banks 0 to 6, its
+       repeaters stand 1.2 um from the pin edges of three banks, and repeaters that slid off
+       macros left line segments of up to 135 um against the 110 um step.
+     - low
+     - Not changed. Wires over the banks are on M6 and M7, above the banks' obstructions.
+     - pin access in detailed routing and the segment report of the own clock report on the
+       clean rebuild
+   * - 22
+     - The insertion estimate at the clock tree was 334.8 ps on M5, over the 330 ps at which the
+       plan lets detailed routing start.
+     - high
+     - The gate is taken on the estimate from the global routes, which reads the layers that
+       the router chose (322.2 ps on the trial of finding 18). The M5 estimate at the tree is
+       kept as a check of the structure.
+     - core insertion in the own clock report of the clean rebuild

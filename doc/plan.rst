@@ -381,16 +381,18 @@ The clock-tree scripts of the flow build the core tree in four steps:
    macro slides back along its line. The root net, the lines and the region and branch nets
    carry a rule of double width and spacing and are routed on M6 and M7. Leaf nets are routed on the
    signal layers.
-#. Regions that the root reaches early get ``BUFx4f`` delay buffers ahead of their region
-   buffer, until their latest leaf input is within one step (about 20 ps) of the latest of all.
+#. Regions that the root reaches early get SLVT ``BUFx4f`` delay buffers ahead of their region
+   buffer, until their latest leaf input is within one step (about 20 ps) of the latest of all,
+   and are timed again and topped up once.
    Each leaf cell is then sized, first to the smallest size that keeps its sinks' slew under
-   65 ps at SS with M3's resistance on the leaf net, and then, from there up, to the size whose
+   65 ps at SS on the worse edge with M3's resistance on the leaf net, and then, from there up, to the size whose
    sinks arrive nearest the latest of the leaves' earliest arrivals.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and
 then from the global routes. The tree is judged at both points before detailed routing, which
-starts only with the insertion estimate under 330 ps.
+starts only with the estimate from the global routes under 330 ps. Insertion and skew are
+judged without on-chip variation derates, which the timing sign-off applies on top.
 
 Resets
 ======
