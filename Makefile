@@ -38,15 +38,25 @@ coverage:
 ci-early:
 	$(MAKE) --no-print-directory early FLOW_EARLY_DB=3_3_place_gp.odb
 
-# The whole sign-off and the project's own checks on the finished layout.
-# Every part runs, and the target fails if any part does.
+# The whole sign-off and the project's own checks on the finished layout,
+# side by side. Every part runs, and the target fails if any part does.
+SIGNOFF_PARTS = signoff-run own-checks-final scan-flush-final handoff-final
+.PHONY: $(SIGNOFF_PARTS)
+
 signoff: flow
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef DEF=$(FLOW_RESULTS)/6_final.def
+
+scan-flush-final:
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_RESULTS)/6_final.v
+
+handoff-final:
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

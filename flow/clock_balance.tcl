@@ -70,7 +70,6 @@ proc delay_region {region count} {
       -buffer_name ${name}_delay$index -net_name ${name}_delay$index
     set delayed [[$region findITerm A] getNet]
     $delayed setSigType CLOCK
-    $delayed setNonDefaultRule [[ord::get_db_block] findNonDefaultRule trunk_rule]
   }
 }
 

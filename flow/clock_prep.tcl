@@ -300,11 +300,14 @@ foreach region $regions {
 puts [format "clock: core tree of %d leaf cells (%d gates with %d clones, %d pads), %d branches, %d regions, %d line repeaters, longest line %.0f um" \
   [llength $leaf_inputs] [llength $gates] $clones $pads $branches [llength $regions] $repeaters $longest]
 
-# The trunk, the lines and the distribution nets are routed on M6 and M7
-# (global_route.tcl) at double width and spacing, which halves their
-# resistance and coupling. The rule is built layer by layer up to M7, where
-# create_ndr would add the layers above the routing range as well. Lower
-# layers, where the nets reach their pins, keep their width at double spacing.
+# The root net, the lines and the region nets are routed at double width and
+# spacing, which halves their resistance and coupling, and every distribution
+# net is kept on M6 and M7 (global_route.tcl). The rule is built layer by
+# layer up to M7, where create_ndr would add the layers above the routing
+# range as well. Lower layers, where the nets reach their pins, keep their
+# width at double spacing. Branch nets are short and carry no rule: the
+# global router could not place the rule in some cells at their pins, and
+# dropped it from one such net every 30 iterations.
 set rule [odb::dbTechNonDefaultRule_create $block trunk_rule]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[$db getTech] findLayer $name]
@@ -314,7 +317,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 set ruled 0
 foreach net [$block getNets] {
-  if {[regexp {^core_clk_(root|line|region|branch)} [$net getName]]} {
+  if {[regexp {^core_clk_(root|line\d+_\d+|region\d+)$} [$net getName]]} {
     $net setNonDefaultRule $rule
     incr ruled
   }

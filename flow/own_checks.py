@@ -13,6 +13,7 @@ MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
 MAX_TYPICAL_SLEW_PS = 60.0
 DISTRIBUTION_NETS = re.compile(r"^core_clk_(root|line|region|branch)")
+RULED_NETS = re.compile(r"^core_clk_(root|line\d+_\d+|region\d+)$")
 DISTRIBUTION_RULE = "trunk_rule"
 DISTRIBUTION_LAYERS = {"M6", "M7"}
 MIN_DISTRIBUTION_SHARE = 0.9
@@ -164,13 +165,16 @@ def distribution_routing():
     length = {}
     without_rule = []
     count = 0
+    ruled = 0
     for entry in nets.split(";"):
         name = re.match(r"\s*-\s+(\S+)", entry)
         if not name or not DISTRIBUTION_NETS.match(name.group(1)):
             continue
         count += 1
-        if not re.search(rf"\+\s+NONDEFAULTRULE\s+{DISTRIBUTION_RULE}\b", entry):
-            without_rule.append(name.group(1))
+        if RULED_NETS.match(name.group(1)):
+            ruled += 1
+            if not re.search(rf"\+\s+NONDEFAULTRULE\s+{DISTRIBUTION_RULE}\b", entry):
+                without_rule.append(name.group(1))
         for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+\d+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)", entry):
             coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
             previous = None
@@ -185,7 +189,7 @@ def distribution_routing():
     total = sum(length.values())
     upper = sum(value for layer, value in length.items() if layer in DISTRIBUTION_LAYERS)
     layers = ", ".join(f"{layer} {value:.0f} um" for layer, value in sorted(length.items()))
-    check(not without_rule, f"{count - len(without_rule)} of {count} clock distribution nets carry {DISTRIBUTION_RULE} {without_rule[:3]}")
+    check(ruled > 0 and not without_rule, f"{ruled - len(without_rule)} of {ruled} root, line and region nets carry {DISTRIBUTION_RULE} {without_rule[:3]}")
     check(total > 0 and upper >= MIN_DISTRIBUTION_SHARE * total,
           f"clock distribution wire {upper:.0f} of {total:.0f} um on M6 and M7 ({layers}; at least {100 * MIN_DISTRIBUTION_SHARE:g}%)")
 
