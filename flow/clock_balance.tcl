@@ -96,6 +96,13 @@ foreach pass {1 2} {
     dict set latest [$region getName] [region_latest $region]
   }
 }
+# The new nets take the rule of the net they split. They are short, and the
+# global router cannot place the rule where their pins share a cell.
+foreach net [$block getNets] {
+  if {[regexp {^core_clk_region\d+_delay\d+} [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 puts [format "clock balance regions: delay step %.1f ps" $step]
 puts [format "clock balance regions: %d regions, %d delay buffers, latest leaf input %.1f ps, earliest region %.1f ps" \
   [llength $regions] $delays $target [tcl::mathfunc::min {*}[dict values $latest]]]
