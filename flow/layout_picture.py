@@ -68,8 +68,10 @@ for inst in block.getInsts():
 # clock trunk, tree buffers and leaf cells over the units
 for inst in block.getInsts():
     name = inst.getName()
-    if name.startswith(("core_clk_trunk", "core_clk_root")):
+    if name.startswith(("core_clk_root", "core_clk_line", "core_clk_region")):
         fill(inst.getBBox(), (0, 0, 0), 1.6)
+    elif name.startswith("core_clk_branch"):
+        fill(inst.getBBox(), (0, 0, 0), 0.9)
     elif name.startswith(("clkbuf_", "core_clk_pad", "stream_clk_pad")) or inst.getMaster().getName().startswith("ICG"):
         fill(inst.getBBox(), (0, 0, 0), 0.3)
 

@@ -33,3 +33,21 @@ own-checks:
 	openroad -python -exit -no_splash -no_init flow/own_checks.py --odb $(ODB) --platform $(PLATFORM) $(if $(DEF),--def $(DEF)) \
 		--clock-report $(OWN_DIR)/clock.txt --clock-log $(OWN_DIR)/clock.log \
 		--typical-report $(OWN_DIR)/clock_typical.txt --fast-report $(OWN_DIR)/clock_fast.txt --report $(OWN_DIR)/own_checks.txt
+
+# Worst port slack of the functional mode at each corner, for the
+# integration notes. Each corner runs in a session of its own.
+.PHONY: port-report
+port-report: export SLOW_LIB_FILES = $(call own_libs,SLOW_LIB_FILES)
+port-report: export TYPICAL_LIB_FILES = $(call own_libs,TC_NLDM_LIB_FILES) $(call own_libs,ADDITIONAL_LIBS)
+port-report: export FAST_LIB_FILES = $(call own_libs,FAST_LIB_FILES)
+port-report:
+	mkdir -p $(OWN_DIR)
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$$SLOW_LIB_FILES";; typical) libs="$$TYPICAL_LIB_FILES";; fast) libs="$$FAST_LIB_FILES";; esac; \
+	  rm -f $(OWN_DIR)/ports_$$corner.txt; \
+	  ODB_FILE=$(ODB) SPEF_FILE=$(SPEF) SDC_FILE=constraints/func.sdc PORT_CORNER=$$corner LIB_FILES="$$libs" \
+	    PORT_REPORT=$(OWN_DIR)/ports_$$corner.txt \
+	    timeout $(OWN_TIMEOUT) openroad -exit -no_splash -threads 2 flow/port_report.tcl > $(OWN_DIR)/ports_$$corner.log 2>&1 \
+	    && grep -q '^complete$$' $(OWN_DIR)/ports_$$corner.txt || { tail -n 5 $(OWN_DIR)/ports_$$corner.log; exit 1; }; \
+	  cat $(OWN_DIR)/ports_$$corner.txt; \
+	done
