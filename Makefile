@@ -46,7 +46,8 @@ SIGNOFF_PARTS = signoff-run own-checks-final scan-flush-final handoff-final
 signoff: flow
 	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS)
 
-signoff-run:
+# sign-off compares the committed views with the ones just built
+signoff-run: handoff-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 own-checks-final:

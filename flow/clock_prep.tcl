@@ -110,7 +110,8 @@ proc clock_sinks {net} {
 }
 
 # A flat name with a hierarchy separator is not found again in a SPEF, so
-# the macro's name is flattened into the pad's.
+# the macro's name is flattened into the pad's. No net takes the name of an
+# instance, which Verilog readers refuse and SPEF readers take for a pin.
 proc pad_name {prefix pin} {
   set macro [regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
   return "${prefix}_[string trim $macro _]_[[$pin getMTerm] getName]"
@@ -195,7 +196,7 @@ set branches 0
 foreach group [clusters $leaf_inputs $branch_size $branch_span] {
   lassign [medoid $group] x y
   set buffer [place_cell $branch_buffer core_clk_branch$branches $x $y]
-  set net [clock_net core_clk_branch$branches]
+  set net [clock_net core_clk_branch${branches}_net]
   [$buffer findITerm Y] connect $net
   foreach point $group {
     [lindex $point 2] connect $net
@@ -210,7 +211,7 @@ set index 0
 foreach group [clusters $branch_inputs $region_size $region_span] {
   lassign [medoid $group] x y
   set buffer [place_cell $region_buffer core_clk_region$index $x $y]
-  set net [clock_net core_clk_region$index]
+  set net [clock_net core_clk_region${index}_net]
   [$buffer findITerm Y] connect $net
   foreach point $group {
     [lindex $point 2] connect $net
@@ -317,7 +318,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 set ruled 0
 foreach net [$block getNets] {
-  if {[regexp {^core_clk_(root|line\d+_\d+|region\d+)$} [$net getName]]} {
+  if {[regexp {^core_clk_(root|line\d+_\d+|region\d+_net)$} [$net getName]]} {
     $net setNonDefaultRule $rule
     incr ruled
   }
