@@ -379,7 +379,7 @@ The clock-tree scripts of the flow build the core tree in four steps:
    runs north in a column of its own (1.5 um apart) to the region's row and then east, with a
    repeater every 110 um, so that no path turns back on itself. A repeater that would land on a
    macro slides back along its line. The root net, the lines and the region and branch nets
-   carry a rule of double width and spacing and are routed on M6 and M7. Leaf nets are routed on the
+   carry a rule of double spacing (the kit forbids even multiples of the minimum width on M6 and M7), and every distribution net is routed on M6 and M7. Leaf nets are routed on the
    signal layers.
 #. Regions that the root reaches early get SLVT ``BUFx4f`` delay buffers ahead of their region
    buffer, until their latest leaf input is within one step (about 20 ps) of the latest of all,

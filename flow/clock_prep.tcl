@@ -301,19 +301,19 @@ foreach region $regions {
 puts [format "clock: core tree of %d leaf cells (%d gates with %d clones, %d pads), %d branches, %d regions, %d line repeaters, longest line %.0f um" \
   [llength $leaf_inputs] [llength $gates] $clones $pads $branches [llength $regions] $repeaters $longest]
 
-# The root net, the lines and the region nets are routed at double width and
-# spacing, which halves their resistance and coupling, and every distribution
-# net is kept on M6 and M7 (global_route.tcl). The rule is built layer by
-# layer up to M7, where create_ndr would add the layers above the routing
-# range as well. Lower layers, where the nets reach their pins, keep their
-# width at double spacing. Branch nets are short and carry no rule: the
-# global router could not place the rule in some cells at their pins, and
-# dropped it from one such net every 30 iterations.
+# The root net, the lines and the region nets are routed at double spacing,
+# which halves their coupling, and every distribution net is kept on M6 and
+# M7 (global_route.tcl). Their width stays the layer's: the kit forbids M6 and
+# M7 wires of an even multiple of the minimum width (M6.W.3, M7.W.3), and a
+# jog in a double-width M6 wire broke RectOnly in detailed routing. The rule
+# is built layer by layer up to M7, where create_ndr would add the layers
+# above the routing range as well. Branch nets are short and carry no rule:
+# the global router could not place the rule in some cells at their pins.
 set rule [odb::dbTechNonDefaultRule_create $block trunk_rule]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[$db getTech] findLayer $name]
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [expr {$name in {M6 M7} ? 2 * [$layer getWidth] : [$layer getWidth]}]
+  $layer_rule setWidth [$layer getWidth]
   $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 set ruled 0
