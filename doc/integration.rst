@@ -27,15 +27,71 @@ Clocks
      - 100 MHz
      - west edge
 
-The core tree inside the block is budgeted at 350 ps of insertion delay and 80 ps of skew at
-SS, which the processor's clock budget for six instances assumes. The tree is not built yet,
-so no measured latency can be given, and the top must not balance against an estimate. The
-stream clock drives two islands, one at the west edge (input) and one at the southeast (output).
+The trees are built inside the block, from its clock pins. The table gives the latest arrival
+at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
+the routed block of run record "Clean rebuild" (commit ``ba79d41``), with the flow's extraction
+and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS. The top's
+clock budget for six instances counts these delays from each instance's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS insertion / skew
+     - TT insertion / skew
+     - FF insertion / skew
+   * - ``core_clk``
+     - 306.6 / 68.6 ps
+     - 233.4 / 41.9 ps
+     - 198.5 / 30.9 ps
+   * - ``stream_clk``
+     - 278.6 / 43.3 ps
+     - 213.8 / 40.6 ps
+     - 177.7 / 39.3 ps
+
+The worst clock slew at a register clock pin at TT is 55.2 ps on the core tree and 39.4 ps on
+the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
+the southeast (output).
+
+Port timing
+-----------
 
 The stream ports are timed against the mean clock arrival at their port registers, with input
 delays of 1.1 ns and output delays of 1.0 ns in the 2.5 ns period. The flags are timed against
 ``core_clk`` with 0.5 ns of output delay. Every port assumes a ``BUFx2_ASAP7_75t_R`` driver and a
-10 fF load.
+10 fF load. The worst slack the block leaves at its ports in the functional mode, with these
+budgets, is (``make port-report`` on the routed block, the flow's extraction, derates of the
+constraints applied):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 886.0 ps
+     - 15.3 ps
+     - 116.3 ps
+     - 138.3 ps
+   * - TT
+     - 916.9 ps
+     - 5.1 ps
+     - 206.0 ps
+     - 93.6 ps
+   * - FF
+     - 933.1 ps
+     - 4.7 ps
+     - 263.9 ps
+     - 60.8 ps
+
+The worst input hold paths run from ``scan_in`` to the first register of a chain, and the worst
+output setup path ends at ``scan_out``. In the shift mode both scan ports are timed against the
+100 MHz clock. Sign-off extracts the layout afresh and its hold figures at FF can differ from
+these by a few picoseconds (run record "Clean rebuild"). Flat timing of the top reads hold inside
+a block 4 to 6 ps worse than the block alone.
 
 Resets
 ======
@@ -166,11 +222,45 @@ every line and the next pass 1 starting 1,000 cycles behind it.
 Power and physical
 ==================
 
-The block's supply pins are the M8 and M9 straps. Signals use M1 to M7, so the top may route
-over the block on M8 and M9 only. Static IR drop inside the block is held to 3% per rail with
-3.0 mW per bank and 1.5 mW per register file. Because drops of the levels add, the top must
-keep its own share of the processor's budget separately. The die is 328.86 x 219.24 um (the
-first placement, run record "First placement").
+The die is 328.86 x 219.24 um with a 2.16 um margin around the core. The supply pins are the
+block's M8 and M9 straps, 1.6 um wide and running the full height: on M9, VSS straps start at
+x = 3.36 um and VDD straps at x = 6.56 um, each at a pitch of 21.6 um, and one more pair stands
+against the east core edge (VSS at x = 319.53 um, VDD at x = 322.73 um). The abstract obstructs M1
+to M7 over the whole block and leaves M8 and M9 to the top. The top feeds the block by landing its
+own M9 straps and bumps on the block's M9 pins, and may run M8 and M9 over the block between
+them. Every M9 pin of each rail should be fed: the block's own drop figures assume the rail held
+at the M9 pins.
+
+Static drop inside the block, with sign-off's workload power and the rail held at every M9 pin,
+was 1.07% on VDD and 1.33% on VSS on a copy of the first full pass with the present grid (run
+record "Register-file supply grid"); sign-off's drop analysis did not run on the clean rebuild.
+Drops of the levels add, so of the processor's 3% per rail the block uses about 1.3% and leaves
+about 1.7% to the top's grid and bumps. The power on the workload at 1.0 GHz was 172.7 mW on the
+first full pass, 126.8 mW of it in the macros' own figures; the clean rebuild's power was not
+computed (run record "Clean rebuild").
+
+Placing six instances
+---------------------
+
+The streams enter at the west edge and leave at the east edge, the core clock enters at the
+southwest corner and the scan ports sit on the south edge. Instances can be placed in R0 or
+mirrored about the x axis (MX), which moves the clock and scan ports to the north edge and keeps
+the streams' sides. A mirror about the y axis swaps the stream edges, which the top's stream
+routing must then follow. Each instance's x origin should sit on the top's 21.6 um M9 pitch, so
+that the top's straps line up with the block's pins. The 128-bit stream buses leave on M4 over
+about 12.4 um of edge each (``in_data`` at y = 68.1 to 80.4 um on the west edge, ``out_data`` at
+y = 59.2 to 71.6 um on the east edge), so neighbouring instances in a row can face each other's
+streams; 10 um between instances leaves room for the top's clock, reset and scan routing. The block's clock insertion is
+measured from its ``core_clk`` pin, so the top balances six pins, one a corner.
+
+Withdrawn macro
+---------------
+
+No view of the withdrawn ``fakeram7_256x256`` is used. The flow's technology set-up script
+removes it from its run-time copy of the platform and fails if any file still names it, and the
+own checks (``make own-checks``) fail when a platform file, a database master or an instance
+of the final database names it. On the final layout they found it in none of the platform
+files, masters or instances (run record "Clean rebuild").
 
 Test
 ====
@@ -197,21 +287,19 @@ its input inverted.
      - ``stream_clk``
      - 463
 
+The chain lengths are those of the clean rebuild. Its scan flush could not run, because Icarus
+refused the final netlist for a name clash of the clock branch buffers and their nets (run record
+"Clean rebuild"); the flush of the first full pass's netlist, with the same chain table, passed.
+
 Hand-off views
 ==============
-
-The views of the first full pass are built by ``make handoff`` from the routed database (run
-record "First full pass"). The block is not signed off, so they serve floorplanning and early
-timing of the top only. The constraints by mode (``constraints/func.sdc`` and
-``constraints/shift.sdc``) are the block's own.
-
-View files
-==========
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final database of the flow
 (``6_final.odb``) and checks them. Each timing view is written in an OpenROAD session of its own,
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
-session with several corners gives the fast view the slow clock-to-output delays.
+session with several corners gives the fast view the slow clock-to-output delays. The text views
+are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
+it rebuilds. The views of record are those of run record "Clean rebuild".
 
 .. list-table::
    :header-rows: 1
@@ -223,38 +311,51 @@ session with several corners gives the fast view the slow clock-to-output delays
      - layout with the standard cells and macros merged
      - the flow's ``6_final.gds``, copied
    * - ``fpe.lef``
-     - abstract with the signal pins, the supply pins on the M8 and M9 straps and obstructions on
-       M1 to M7
+     - abstract with the signal pins on their edges, the supply pins on the M8 and M9 straps and
+       obstructions on M1 to M7
      - ``write_abstract_lef -bloat_occupied_layers``, with the M8 and M9 obstructions removed
-   * - ``fpe.v``
-     - final netlist without taps, fillers and decaps
-     - the flow's ``6_final.v``, or ``write_verilog`` on the database when that file is older
-   * - ``fpe_slow.lib``, ``fpe_fast.lib``
-     - timing model in the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``fpe.v``, ``fpe_pg.v``
+     - final netlist without taps, fillers and decaps, without and with supply pins
+     - the flow's ``6_final.v``, and ``write_verilog -include_pwr_gnd`` on the database
+   * - ``fpe_slow.lib``, ``fpe_typical.lib``, ``fpe_fast.lib``
+     - timing model in the functional mode at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C)
      - ``write_timing_model`` with propagated clocks and the extracted parasitics
-   * - ``fpe_slow.spef``, ``fpe_fast.spef``
+   * - ``fpe_shift_slow.lib``
+     - timing model in the shift mode at SS, where shift setup is judged
+     - as above, from ``constraints/shift.sdc``
+   * - ``fpe_slow.spef``, ``fpe_typical.spef``, ``fpe_fast.spef``
      - parasitics of the routed block
      - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
-   * - ``fpe.sdc``
-     - interface constraints in the functional mode, in ps and fF
-     - ``write_sdc`` from ``constraints/func.sdc`` with ideal clocks, keeping the commands on
+   * - ``fpe_func.sdc``, ``fpe_shift.sdc``
+     - interface constraints of each mode, in ps and fF: clocks, port delays, drivers and loads
+     - ``write_sdc`` from the mode's constraints with ideal clocks, keeping the commands on
        ports and clocks
+   * - ``memory_map.csv``
+     - bank, word address and slot of every sample
+     - ``make memory-map`` from the bit-true model (section "Memory map")
 
-The timing models are written from ``constraints/func.sdc`` without its ``set_driving_cell``,
-because ``write_timing_model`` would count the driver of each clock port into every arc. The
-top's own drivers count in their place. The models carry the insertion delay of both clock
-trees and no on-chip variation derate, so the top's derates apply to the block's arcs.
-``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds the
-scan enable at 0, and there is no model of the shift mode. ASAP7 has one set of extraction
-rules, so the two SPEF files are the same extraction.
+The timing models are written from the constraints without their ``set_driving_cell``, because
+``write_timing_model`` would count the driver of each clock port into every arc. The top's own
+drivers count in their place. The models carry the insertion delay of both clock trees and no
+on-chip variation derate, so the top's derates apply to the block's arcs. In the functional
+models ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds
+the scan enable at 0; the shift model times them. ASAP7 has one set of extraction rules, so the
+three SPEF files are the same extraction. In the views of the clean rebuild the 129 clock branch
+and region nets share their buffers' names, so a SPEF reader takes their nodes for pins and a
+Verilog reader refuses the netlist; the views of the next rebuild will not have this clash.
 
-In ``fpe.sdc`` the port delays are written against the clocks, while the block's own timing
-counts them from the mean clock arrival at its port registers. The exceptions that end on the
-synchronizers inside the block and the derates are left out.
+In the interface constraints the port delays are written against the clocks, while the block's
+own timing counts them from the mean clock arrival at its port registers. The exceptions that
+end on the synchronizers inside the block and the derates are left out.
 
 The check fails when a view is missing or empty, when the SIZE of the LEF differs from the die of
-the database, or when the LEF or a Liberty view lacks a pin for a port of the netlist's top
-module. Views of a placed database can be written for early floorplanning with ``HANDOFF_ODB``
+the database, when the LEF or a Liberty view lacks a pin for a port of the netlist's top module,
+when a signal pin of the LEF leaves its planned edge (input stream, flags, ``stream_clk`` and
+``stream_rst_n`` west, output stream east, ``core_clk``, ``core_rst_n`` and the scan ports south,
+``core_clk`` within 20 um of the southwest corner), when
+a supply pin lacks M8 or M9 shapes, or when the obstructions miss a layer from M1 to M7 or cover
+M8 or M9. Views of a placed database can be written for early floorplanning with ``HANDOFF_ODB``
 set to ``3_place.odb``, ``HANDOFF_PARASITICS=placement`` and ``fpe.gds`` left out of
 ``HANDOFF_VIEWS``. Their clock latency is an estimate without a clock tree and must not be used to
 balance the top.

@@ -75,6 +75,16 @@ Runs
      - 0 after detailed routing
      - 14,704
      - "First full pass"
+   * - ``base`` clean rebuild
+     - ``ba79d41`` (``make signoff`` from an empty build folder)
+     - GDS, whole sign-off
+     - +28.4 (sign-off, SS)
+     - 0
+     - -1.8 (sign-off, FF)
+     - 0
+     - 0 after detailed routing; 69 width markers in sign-off's DRC
+     - 14,638
+     - "Clean rebuild"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are

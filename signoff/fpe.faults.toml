@@ -34,9 +34,11 @@ name = "review_06_reset_not_in_gate_enables"
 patch = "signoff/faults/review_06_reset_not_in_gate_enables.patch"
 fails = "bench:run/case=reset_core_drain"
 
-# Finding 7 has no entry. Its failing case is a clock tree of RVT cells from the corner, which
-# exists only after clock-tree synthesis and routing, and the insertion delay check that would
-# judge it already misses on the present layout (433 ps against 350 ps).
+# Findings 7, 18 and 22 have no entry. Their failing cases are a clock tree of RVT cells from
+# the corner, global-routing trials that read the constraints after routing, and an insertion
+# estimate over the gate at which detailed routing starts. Each exists only in a clock tree or
+# a routed layout, which a fault run does not build, and the own clock report of the routed
+# layout judges all three.
 
 [[fault]]
 name = "review_11_core_reset_not_synchronized"

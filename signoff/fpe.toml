@@ -61,3 +61,16 @@ reason = "admission grant, a level that stays high until a frame header is taken
 scheme = "synchroniser"
 from = ["u_rst_core*stage2_n", "u_rst_stream*stage2_n"]
 reason = "each domain's reset as seen by the other domain, through a plain sync_2ff with synchronous assertion and release"
+
+# hand-off views, committed by make handoff-commit
+[[rebuilt]]
+committed = "views/fpe.lef"
+built = "build/handoff/fpe.lef"
+
+[[rebuilt]]
+committed = "views/fpe_*.lib"
+built = "build/handoff/fpe_*.lib"
+
+[[rebuilt]]
+committed = "views/fpe_*.sdc"
+built = "build/handoff/fpe_*.sdc"
