@@ -62,5 +62,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
+# Every repair leaves 20% of the slew limit in hand. The enables of the cloned
+# clock gates run far across the core, and sign-off's extraction read their
+# slew up to 22% above the estimate from the global routes (390 ps against
+# 320 ps). Placement repairs too, so the setting is an early one.
+export SLEW_MARGIN = 20
+
 # clock tree, routing and finishing
 include $(FLOW_DIR)/config_late.mk

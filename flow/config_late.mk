@@ -15,10 +15,5 @@ export SKIP_REPORT_METRICS = 1
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-# Repair leaves 20% of the slew limit in hand. The enables of the cloned clock
-# gates run far across the core, and sign-off's extraction read their slew up
-# to 22% above the estimate from the global routes (390 ps against 320 ps).
-export SLEW_MARGIN = 20
-
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
