@@ -56,8 +56,10 @@ Run records are in `runs/`.
 
 ## Status
 
-Nothing is signed off, and release 1.0 is not reached. The clean rebuild (`make signoff` from
-an empty build folder, run record "Clean rebuild") ended `SIGNOFF FAIL` with 17 checks passing.
+Nothing is signed off. Release 1.0 is not reached: the whole sign-off of the clean rebuild
+(`make signoff` from an empty build folder, run record "Clean rebuild") ended `SIGNOFF FAIL`
+with 17 checks passing, so no `--release` run was made, and the views committed from it have not
+yet been compared by sign-off's `rebuilt` check.
 The new clock tree met its targets on the routed layout: core insertion 306.6 ps (from 433.0),
 skew 68.6 ps, and the clock slew at TT, which sign-off's `clocks` check now passes. Setup met at
 every corner. The rtl mismatch of the line-sum ring is fixed at its cause, and the register-file
