@@ -155,12 +155,75 @@ def other_corners():
             say(f"      {name} at the {corner.group(1)} corner: insertion delay {float(latest):.1f} ps, skew {float(latest) - float(earliest):.1f} ps (no limit)")
 
 
+# Wire length by layer of one net's routing in a DEF. A routing statement
+# starts on its layer and changes layer at every via on its way, so each
+# segment counts on the layer that the last via left it on.
+def via_layers(text):
+    layers = {}
+    vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for name, body in re.findall(r"-\s+(\S+)(.*?);", vias.group(1) if vias else "", re.S):
+        found = re.search(r"\+\s*LAYERS\s+(M\d)\s+\S+\s+(M\d)", body)
+        metals = [found.group(1), found.group(2)] if found else sorted(set(re.findall(r"RECT\s+(M\d)\b", body)))
+        if len(metals) == 2:
+            layers[name] = tuple(metals)
+    return layers
+
+
+ROUTE_TOKENS = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)")
+
+
+def routed_length(entry, vias, scale):
+    length = {}
+    routing = re.search(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s(.*)", entry, re.S)
+    if routing is None:
+        return length
+    tokens = ROUTE_TOKENS.findall("NEW " + routing.group(1))
+    index = 0
+    layer = None
+    previous = None
+    while index < len(tokens):
+        x, y, word = tokens[index]
+        index += 1
+        if word in ("NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            layer = tokens[index][2]
+            if not re.fullmatch(r"M\d", layer):
+                raise RuntimeError(f"unparsed routing statement at layer {layer!r}")
+            index += 1
+            previous = None
+            continue
+        if word == "":
+            point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+            if previous is not None:
+                length[layer] = length.get(layer, 0.0) + (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / scale
+            previous = point
+            continue
+        if word in ("TAPER", "VIRTUAL"):
+            continue
+        if word in ("TAPERRULE", "STYLE", "SHAPE", "MASK"):
+            index += 1
+            continue
+        if word == "RECT":
+            while index < len(tokens) and tokens[index][2] != ")":
+                index += 1
+            index += 1
+            continue
+        if re.fullmatch(r"\d+", word):
+            continue
+        standard = re.fullmatch(r"VIA(\d)(\d)\w*", word)
+        pair = vias.get(word) or ((f"M{standard.group(1)}", f"M{standard.group(2)}") if standard else None)
+        if pair is None or layer not in pair:
+            raise RuntimeError(f"via {word} does not join layer {layer}")
+        layer = pair[1] if layer == pair[0] else pair[0]
+    return length
+
+
 # distribution nets keep their rule and their layers on the routed layout
 def distribution_routing():
     if args.def_file is None or not args.def_file.is_file():
         raise RuntimeError("no routed DEF was given, so the rule and layers of the clock distribution were not read")
     text = args.def_file.read_text()
     scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    vias = via_layers(text)
     nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
     length = {}
     without_rule = []
@@ -175,15 +238,8 @@ def distribution_routing():
             ruled += 1
             if not re.search(rf"\+\s+NONDEFAULTRULE\s+{DISTRIBUTION_RULE}\b", entry):
                 without_rule.append(name.group(1))
-        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+\d+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)", entry):
-            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
-            previous = None
-            for x, y in coordinates:
-                x = previous[0] if x == "*" else float(x)
-                y = previous[1] if y == "*" else float(y)
-                if previous is not None:
-                    length[layer] = length.get(layer, 0.0) + (abs(x - previous[0]) + abs(y - previous[1])) / scale
-                previous = (x, y)
+        for layer, value in routed_length(entry, vias, scale).items():
+            length[layer] = length.get(layer, 0.0) + value
     if count == 0:
         raise RuntimeError(f"no clock distribution net in {args.def_file}")
     total = sum(length.values())
