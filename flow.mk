@@ -68,9 +68,10 @@ route: grt
 # eco_failed.txt says so, which the own checks report as a failure, so that
 # sign-off still judges the layout.
 eco: route
-	$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_LATE_INPUTS) flow/eco.tcl -- \
+	$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_LATE_INPUTS) flow/eco_extract.tcl flow/eco.tcl -- \
 		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt; \
-		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		&& $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		|| { cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb \
 		&& echo "the ECO stage failed, see 5_4_eco.log; the routed database went on unrepaired" > $(FLOW_RESULTS)/eco_failed.txt; }'
 

@@ -4,14 +4,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-# parasitics of the routed wires
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
-extract 5_4_eco_before
+# parasitics of the routed wires, extracted in a session of their own
+# (flow/eco_extract.tcl), since a database that has been extracted must not
+# be written
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again on the extracted clock tree, as sign-off reads them.
@@ -253,6 +249,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract 5_4_eco_after
-report_slack
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the repaired layout's slack, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_slack
