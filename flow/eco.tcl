@@ -4,10 +4,25 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
+# Parasitics are read for each corner by name. Read once without a corner in
+# a session with both corners, the fast corner's delays differ from those of
+# a session with the fast corner alone, as sign-off reads it: on the second
+# clean rebuild this stage read 4.84 ps of hold at FF where sign-off read
+# 1.8 ps (runs/eco_stage.rst).
+proc read_parasitics {file} {
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
+}
+
 # parasitics of the routed wires, extracted in a session of their own
 # (flow/eco_extract.tcl), since a database that has been extracted must not
 # be written
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again on the extracted clock tree, as sign-off reads them.
@@ -255,5 +270,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack
