@@ -2,56 +2,145 @@
 ECO stage
 =========
 
-The ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed layout, reads the constraints
-again on the extracted clock tree, puts delay cells in front of every hold endpoint below 0 ps,
-and routes the touched nets again incrementally. On the first full pass it crashed in its
-incremental detailed routing, and a later trial was still in pin access after 20 minutes at
-44 GB.
+The ECO stage (``make eco``: ``flow/eco_extract.tcl``, then ``flow/eco.tcl``) repairs hold on
+the routed database, with the stage's own extraction of the routed wires and the constraints
+read again on the extracted clock tree. Its target is 5 ps of hold slack at FF, since flat timing
+at a top reads hold inside a block 4 to 6 ps worse than the block alone.
 
-Changes
+History
 =======
 
-- A detailed routing that stops on a pin without an access point (DRT-1231) releases the nets of
-  the pins that the error names and runs again, up to three times.
-- If the stage still fails, or is stopped, the routed database goes on unrepaired and
-  ``eco_failed.txt`` says so (``flow.mk``), which the own checks report as a failure, so that
-  sign-off still judges the layout.
-- When it finds nothing to repair it writes the routed database through without routing.
+- First full pass: the stage put delay cells in front of the missing endpoints and crashed in
+  its incremental detailed routing; a later trial was still in pin access after 20 minutes at
+  44 GB.
+- A detailed routing that stops on a pin without an access point (DRT-1231) now releases the
+  nets of the pins that the error names and runs again, up to three times. If the stage still
+  fails, or is stopped, the routed database goes on unrepaired and ``eco_failed.txt`` says so
+  (``flow.mk``), which the own checks report as a failure, so that sign-off still judges the
+  layout.
+- Clean rebuild (``ba79d41``): the stage found 3 endpoints at -3.6 ps and put in 3 delay cells.
+  Its incremental detailed routing loaded the whole routed design (4.7 million V1 and 2.3 million
+  M1 shapes in the region query), held 44 GB at 8 threads, and was stopped after 15 minutes in
+  its first pass. The layout went on unrepaired, and sign-off read -1.8 ps of hold at FF.
 
-Clean rebuild
-=============
+Threshold-voltage swaps (``43a5002``)
+=====================================
 
-On the layout of the clean rebuild (commit ``ba79d41``) the stage read::
+The stage now repairs first without routing. For every endpoint under 5 ps it walks the data path
+from the endpoint back to the launching register (the path lists its pins from the endpoint
+back; the clock network behind the register is left alone) and moves each cell one step to a
+slower threshold voltage, SLVT to LVT to RVT. The flavours of an ASAP7 cell share their layout
+apart from the implant layers (``SDFHx1`` and ``AO222x2`` compared in the kit's LEF), so the
+wires stay as they are. A swap stands only if the endpoint's hold slack grows, the setup slack
+through the cell stays at 10 ps or more, and the worst setup slack of the design stays at 10 ps
+or at its value before the stage, whichever is less. Delay cells and incremental routing remain
+for endpoints that still miss 0 ps.
 
-    eco: setup 28.4 ps, hold -3.6 ps
-    eco: 3 hold endpoints under 0.0 ps, 3 delay cells
-    eco: 6 nets routed again
+Three faults were found on the way, on a copy of the clean rebuild's routed database with the
+stage's SPEF (``build`` folder outside the project):
 
-Its incremental detailed routing then loaded the whole routed design (4.7 million V1 and 2.3
-million M1 shapes in the region query) and held 44 GB at 8 threads. After 15 minutes it was still
-in its first pass, and it was stopped to leave time for sign-off in the session. The fallback
-worked as intended: the finishing stage took the routed database unrepaired, and the own checks
-report the note. Sign-off's hold at FF is in run record "Clean rebuild". The stage has still not
-been seen to complete its routing step on this design.
+- ``sta::worst_slack_cmd max`` kept -1366 ps after a cell was swapped and swapped back, while
+  every path group's worst path was met (``report_checks``: +28.44 ps). The stage now takes the
+  worst slack from the path search.
+- Pin properties and ``find_timing_paths -slack_max`` use the library's time unit (ps here):
+  a target of 5e-12 found only the endpoints below 0 ps. Both now convert explicitly.
+- The first version walked the path's pins in the wrong order and swapped the clock network
+  (28 clock buffers to RVT); the setup guard, reading the stale worst slack, did not stop it.
+
+On that copy the stage then made 30 swaps, took every endpoint under 5 ps to 5 ps or more but
+one (a ``scan_in`` port path, 2.8 ps), and left setup at +28.4 ps, with nothing to route.
+
+Extraction and the written database (``434b60a``)
+=================================================
+
+On the second clean rebuild the stage read hold +0.28 ps and setup +24.4 ps, made 32 swaps
+(25 endpoints, all at 4.8 ps or more afterwards), and wrote the database through::
+
+    eco: setup 24.4 ps at u_chirp_pre/line_incr[33]$_DFF_P_/D, hold 0.28 ps at u_fft/u_delay/u_macro/wdata_in[18]
+    eco: 32 threshold-voltage swaps
+    eco: setup 24.4 ps at u_chirp_pre/line_incr[33]$_DFF_P_/D, hold 4.84 ps at u_parser/drain_line[40]$_DFFE_PP_/SI
+    eco: nothing to route
+
+Sign-off's ``lvs`` then failed one item: 16 wires of the database were missing from the GDS,
+each a short M2 stub at a register pin. The database had been written from the session that
+extracted it, and extraction rewrites every wire into ordered paths. A write of the routed
+database before and after ``extract_parasitics`` shows it::
+
+    before:   NEW M2 ( 50730 60903 ) ( 50733 * 0 )
+    after:    + ROUTED M1 ( 50391 60975 ) VIA12 ( 50589 * ) VIA23 ( * 60903 ) VIA23 ( 50730 * )
+             ( 50733 * 0 ) ;
+
+(net ``u_chirp_out/_08290_``; 790 points of the form ``( * * 0 )`` after it, none before). The
+GDS writer drops the 3 nm stub with zero extension at the end of the ordered path. The
+extraction now runs in a session of its own (``flow/eco_extract.tcl``), the stage reads its SPEF
+into a fresh copy of the routed database, and the repaired layout is extracted only after it is
+written. The rebuild at ``434b60a`` then passed ``lvs`` (run record "Second clean rebuild").
+
+Parasitics for each corner (``79b3ef8``)
+========================================
+
+On the second clean rebuild the stage's own reading after its swaps was 4.84 ps of hold, while
+sign-off read +1.8 ps at FF, at ``u_out_fifo.write_gray_q[1]`` from
+``u_out_fifo.u_read_gray_sync.q[0]``, an endpoint that the stage had not seen under 5 ps. The
+stage had read its SPEF once, without a corner, into a session with the slow and the fast
+corner. On a two-register path with hand-written parasitics (``runs/spef_corners``, ``sh
+run.sh``), such a read gives the fast corner other delays than a session with the fast corner
+alone, as sign-off times each corner; a read for each corner by name gives the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, fast corner's hold check at r2/D
+     - Required
+     - Arrival
+     - Slack
+   * - slow and fast, ``read_spef`` once
+     - 8.75 ps
+     - 43.34 ps
+     - 34.59 ps
+   * - slow and fast, ``read_spef -corner`` for each
+     - 8.65 ps
+     - 45.30 ps
+     - 36.65 ps
+   * - fast alone
+     - 8.65 ps
+     - 45.30 ps
+     - 36.65 ps
+
+The stage now reads its parasitics for each corner of the flow by name, before and after the
+repair. On the third clean rebuild, whose routed database is the same as the second's (the same
+first reading of setup), it read::
+
+    eco: setup 24.4 ps at u_chirp_pre/line_incr[33]$_DFF_P_/D, hold 1.80 ps at u_out_fifo.write_gray_q[1]$_SDFF_PP0_/SI
+    eco: u_out_fifo.write_gray_q[1]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold 4.0 ps, setup through it 851.4 ps, worst setup 24.4 ps
+    eco: u_out_fifo.u_read_gray_sync.q[0]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold 16.0 ps, setup through it 295.7 ps, worst setup 24.4 ps
+    eco: 7 threshold-voltage swaps
+    eco: setup 24.4 ps at u_chirp_pre/line_incr[33]$_DFF_P_/D, hold 5.27 ps at u_chirp_out/g_cordic[8].u_stage.x_out[5]$_DFF_P_/SI
+    eco: nothing to route
+
+Its first reading now equals sign-off's hold at FF on the second rebuild, to the endpoint. Seven
+swaps (six flip-flops and one buffer, on five endpoints) take every endpoint to 5 ps or more,
+where the single read had made 32. Sign-off's reading of the result is in run record "Third
+clean rebuild".
+
+What the stage has not shown
+============================
+
+Since the swaps have sufficed on both rebuilds, the stage's second branch (delay cells and
+incremental detailed routing) has not run since the clean rebuild at ``ba79d41``, where it was
+stopped at 44 GB in its first pass. That branch is still not seen to complete on this design,
+and a layout whose hold cannot be met by swaps would go to it.
 
 Memory of detailed routing
 ==========================
 
-Detailed routing of the rebuild peaked at 38.0 GB at 8 threads (78.6 minutes). Its memory rises
-through the first iteration, from 3.4 GB after pin access to about 34 GB, and stays there, so
-the routed design itself is held, not a leak. To test whether the allocator's per-thread arenas
-hold the memory, the first iteration of the first full pass's global-routing database was run
-again with ``MALLOC_ARENA_MAX=2``: after a tenth of the iteration it held 16.5 GB against 17.5 GB
-without the setting, and pin access took about three times as long, so the arenas are not the
-cause. The incremental route of the ECO stage holds the same amount, because it loads every
-routed wire. Routing and an ECO are therefore never run beside sign-off or another routing job:
-``make signoff`` runs them one after the other, and the sign-off parts side by side only after
-the flow has finished.
-
-Next
-====
-
-Either the incremental route must start from a database in which only the touched nets are
-released and the rest are held as fixed special wiring, with the new wiring spliced into the
-routed DEF, or the hold margin of the flow must leave the extracted layout
-with no endpoint below 0 ps, so that the stage has nothing to route.
+Detailed routing peaked at 38.0 GB on the second clean rebuild and 38.6 GB on the third, at 8
+threads. Its memory rises through the first iteration, from about 3.5 GB after pin access to
+about 34 GB, and stays there, so the routed design itself is held, not a leak. To test whether
+the allocator's per-thread arenas hold the memory, the first iteration of the first full pass's
+global-routing database was run again with ``MALLOC_ARENA_MAX=2``: after a tenth of the
+iteration it held 16.5 GB against 17.5 GB without the setting, and pin access took about three
+times as long, so the arenas are not the cause. The incremental route of the ECO stage holds the
+same amount, because it loads every routed wire. Routing and the ECO stage therefore never run
+beside sign-off or another routing job: ``make signoff`` runs them one after the other, and the
+sign-off parts side by side only after the flow has finished.
