@@ -29,7 +29,7 @@ Clocks
 
 The trees are built inside the block, from its clock pins. The table gives the latest arrival
 at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
-the routed block of run record "Clean rebuild" (commit ``ba79d41``), with the flow's extraction
+the routed block of run record "Third clean rebuild" (commit ``6c2a20a``), with the flow's extraction
 and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS. The top's
 clock budget for six instances counts these delays from each instance's pin.
 
@@ -41,15 +41,15 @@ clock budget for six instances counts these delays from each instance's pin.
      - TT insertion / skew
      - FF insertion / skew
    * - ``core_clk``
-     - 306.6 / 68.6 ps
-     - 233.4 / 41.9 ps
-     - 198.5 / 30.9 ps
+     - 319.8 / 67.9 ps
+     - 247.0 / 46.7 ps
+     - 210.2 / 39.4 ps
    * - ``stream_clk``
-     - 278.6 / 43.3 ps
-     - 213.8 / 40.6 ps
-     - 177.7 / 39.3 ps
+     - 271.6 / 38.1 ps
+     - 208.9 / 37.0 ps
+     - 173.7 / 36.5 ps
 
-The worst clock slew at a register clock pin at TT is 55.2 ps on the core tree and 39.4 ps on
+The worst clock slew at a register clock pin at TT is 53.1 ps on the core tree and 38.6 ps on
 the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
 the southeast (output).
 
@@ -72,26 +72,29 @@ constraints applied):
      - Output setup
      - Output hold
    * - SS
-     - 886.0 ps
-     - 15.3 ps
-     - 116.3 ps
-     - 138.3 ps
+     - 895.5 ps
+     - 12.7 ps
+     - 129.4 ps
+     - 135.7 ps
    * - TT
-     - 916.9 ps
-     - 5.1 ps
-     - 206.0 ps
-     - 93.6 ps
+     - 924.9 ps
+     - 14.0 ps
+     - 223.9 ps
+     - 85.4 ps
    * - FF
-     - 933.1 ps
-     - 4.7 ps
-     - 263.9 ps
-     - 60.8 ps
+     - 940.5 ps
+     - 11.2 ps
+     - 278.9 ps
+     - 54.5 ps
 
 The worst input hold paths run from ``scan_in`` to the first register of a chain, and the worst
 output setup path ends at ``scan_out``. In the shift mode both scan ports are timed against the
-100 MHz clock. Sign-off extracts the layout afresh and its hold figures at FF can differ from
-these by a few picoseconds (run record "Clean rebuild"). Flat timing of the top reads hold inside
-a block 4 to 6 ps worse than the block alone.
+100 MHz clock. Sign-off extracts the layout afresh and references each port budget to a
+register clock pin of its own choosing, so its hold figures at the ports differ from these: on
+the same layout it reads 4.7 ps at FF for the input hold path from ``scan_in[2]`` to
+``u_chirp_out/g_cordic[8].u_stage.x_out[5]``, where this report reads 11.2 ps (run record "Third
+clean rebuild"). Flat timing of the top reads hold inside a block 4 to 6 ps worse than the block
+alone.
 
 Resets
 ======
@@ -232,12 +235,11 @@ them. Every M9 pin of each rail should be fed: the block's own drop figures assu
 at the M9 pins.
 
 Static drop inside the block, with sign-off's workload power and the rail held at every M9 pin,
-was 1.07% on VDD and 1.33% on VSS on a copy of the first full pass with the present grid (run
-record "Register-file supply grid"); sign-off's drop analysis did not run on the clean rebuild.
-Drops of the levels add, so of the processor's 3% per rail the block uses about 1.3% and leaves
-about 1.7% to the top's grid and bumps. The power on the workload at 1.0 GHz was 172.7 mW on the
-first full pass, 126.8 mW of it in the macros' own figures; the clean rebuild's power was not
-computed (run record "Clean rebuild").
+is 0.92% on VDD and 0.90% on VSS, worst at the FFT delay-line register file at the west edge
+(run record "Third clean rebuild", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
+processor's 3% per rail the block uses about 0.9% and leaves about 2.1% to the top's grid and
+bumps. The power on the workload at 1.0 GHz is 173.5 mW by sign-off's power check, the macros'
+share being only what their Liberty views state.
 
 Placing six instances
 ---------------------
@@ -260,7 +262,7 @@ No view of the withdrawn ``fakeram7_256x256`` is used. The flow's technology set
 removes it from its run-time copy of the platform and fails if any file still names it, and the
 own checks (``make own-checks``) fail when a platform file, a database master or an instance
 of the final database names it. On the final layout they found it in none of the platform
-files, masters or instances (run record "Clean rebuild").
+files, masters or instances (run record "Third clean rebuild").
 
 Test
 ====
@@ -287,9 +289,8 @@ its input inverted.
      - ``stream_clk``
      - 463
 
-The chain lengths are those of the clean rebuild. Its scan flush could not run, because Icarus
-refused the final netlist for a name clash of the clock branch buffers and their nets (run record
-"Clean rebuild"); the flush of the first full pass's netlist, with the same chain table, passed.
+The chain lengths are those of the third clean rebuild, whose final netlist passed the scan
+flush in Icarus (every chain shifted through; run record "Third clean rebuild").
 
 Hand-off views
 ==============
@@ -299,7 +300,7 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Clean rebuild".
+it rebuilds. The views of record are those of run record "Third clean rebuild".
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,8 @@ each rule net 200 tracks in single cells and did not converge. In the clean rebu
 same at the pins of some branch and delay-buffer nets, dropping the rule from one net every 30
 iterations, so those nets carry no rule.
 
-The routed figures are in run record "Clean rebuild".
+The routed figures are in run record "Clean rebuild", and those of the tree as it stands in run
+record "Third clean rebuild".
 
 Routed result
 =============

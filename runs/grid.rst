@@ -66,7 +66,9 @@ wiring was removed and rebuilt with the new ``pdn.tcl``, analysed with sign-off'
 pin shapes only), sign-off's per-instance power (173 mW) and the kit's resistances. Sign-off's
 ``ir`` check on that copy read 1.0686% on VDD and 1.3293% on VSS. The copy's signal wires short
 with the new straps, which does not change the drop, and the new straps were not checked for DRC
-there. The figures of the clean rebuild are in run record "Clean rebuild".
+there. The figures of the clean rebuild are in run record "Clean rebuild"; on the third clean
+rebuild sign-off's ``ir`` check read 0.925% on VDD and 0.902% on VSS, worst at the FFT
+delay-line register file (run record "Third clean rebuild").
 
 The flow's own analysis
 =======================

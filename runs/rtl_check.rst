@@ -48,4 +48,6 @@ passed its 16 runs on the new RTL (``signoff run --only design,bench``).
 
 The second row is ``signoff run --only rtl`` on a scratch copy of the configuration whose files
 point at the synthesized netlist of the new RTL (variant ``r1``), with ``-D stage=1_synth``. The
-check on the final netlist of the clean rebuild is in run record "Clean rebuild".
+check on the final netlist of the clean rebuild is in run record "Clean rebuild", where it could
+not run; on the final netlist of the third clean rebuild it passed all 6 items (run record
+"Third clean rebuild").

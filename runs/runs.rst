@@ -85,6 +85,26 @@ Runs
      - 0 after detailed routing; 69 width markers in sign-off's DRC
      - 14,638
      - "Clean rebuild"
+   * - ``base`` second clean rebuild
+     - ``80f4f4f`` to ``1bf33f2`` (ECO stage at ``434b60a``)
+     - GDS, whole sign-off (verdict not read)
+     - +24.4 (ECO stage's reading, SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 after detailed routing
+     - 14,642
+     - "Second clean rebuild"
+   * - ``base`` third clean rebuild
+     - ``6c2a20a`` (``make signoff`` from an empty build folder)
+     - GDS, whole sign-off: ``SIGNOFF PASS``
+     - +24.4 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 after detailed routing; 0 judged markers in sign-off's DRC
+     - 14,642
+     - "Third clean rebuild"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are
