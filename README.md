@@ -9,7 +9,7 @@ field over a second stream with a block exponent. The four line passes run throu
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed block of run "Clean rebuild" (north up, 328.86 x 219.24 um). Dark
+The picture shows the routed block of run "Third clean rebuild" (north up, 328.86 x 219.24 um). Dark
 grey: the sixteen banks (two rows) and the five register files (input FIFO and FFT delay line at
 the west edge, output FIFO at the southeast corner), with their clock pins in red. Orange: FFT;
 blue: bank array and pair write queue; teal: address generation; brown: block scaling; magenta:
@@ -27,60 +27,66 @@ Run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, clean rebuild, `ba79d41` |
-| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, clean rebuild, `ba79d41` |
-| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, `ba79d41`; `model/snr_table.py`, `d1cc8a5` |
-| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, `ba79d41` |
-| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, clean rebuild, `ba79d41` |
-| mutants | 85% of all, 70% of control | 100% and 95% | `signoff run`, clean rebuild, `ba79d41` |
+| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, third clean rebuild, `6c2a20a` |
+| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, third clean rebuild, `6c2a20a` |
+| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, third clean rebuild, `6c2a20a`; `model/snr_table.py`, `d1cc8a5` |
+| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, third clean rebuild, `6c2a20a` |
+| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, third clean rebuild, `6c2a20a` |
+| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, third clean rebuild, `6c2a20a` |
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
 | FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
-| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +28.4 ps (func, SS) | `signoff run`, clean rebuild, `ba79d41` |
-| hold, routed, every mode and corner | met | +20.0 ps (SS), +11.9 ps (TT), -1.8 ps at FF, 4 endpoints (missed) | `signoff run`, clean rebuild, `ba79d41` |
-| core insertion delay at SS | 350 ps | 306.6 ps (433.0 ps on the first pass) | `make own-checks`, clean rebuild, `ba79d41` |
-| core skew at SS | 80 ps | 68.6 ps | `make own-checks`, clean rebuild, `ba79d41` |
-| stream skew at SS | 80 ps | 43.3 ps | `make own-checks`, clean rebuild, `ba79d41` |
-| clock slew at register pins, TT | 60 ps | 55.2 ps, 0 of 15,520 pins over | `signoff run` (`clocks`), clean rebuild, `ba79d41` |
-| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, clean rebuild, `ba79d41` |
-| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), clean rebuild, `ba79d41` |
-| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,838 routed without taps and fill | clean rebuild, `ba79d41` |
-| static IR drop | 3% per rail | 1.07% VDD, 1.33% VSS on a copy of the first pass with the present grid; not computed on the clean rebuild (missed) | run record "Register-file supply grid", `c5069ca` |
-| power | reported | 172.7 mW on the workload (first pass); not computed on the clean rebuild | `signoff run`, first full pass, `8d53e50` |
-| routing | no open, short or violation | clean after 23 iterations; `routing` passes | `signoff run`, clean rebuild, `ba79d41` |
-| DRC and LVS | no class of error beyond a stock block's | `lvs` passes; `drc` misses: 62 M6.W.3 and 7 M7.W.3 markers on the double-width clock lines | `signoff run`, clean rebuild, `ba79d41` |
-| electrical | slew and capacitance within limits | 42 pins over 320 ps at SS on clock-gate enables (missed) | `signoff run`, clean rebuild, `ba79d41` |
-| final netlist against the RTL and the synthesized netlist | proved equal | not run on the clean rebuild (name clash in the netlist); all 15,703 registers proved on the synthesized netlist of `9b7c7a0` | `signoff run`, clean rebuild, `ba79d41`; run record "Line-sum ring and the rtl check" |
-| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; flush passed on the first pass, could not run on the clean rebuild (name clash) | `make scan-flush`, `8d53e50` and `ba79d41` |
-| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 rows need a layout and are judged by the own clock report | `signoff run` (`faults`), clean rebuild, `ba79d41` |
-| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, memory map: `handoff_check: PASS` | `make handoff`, clean rebuild, `ba79d41` |
+| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +24.4 ps (func, SS); +198.3 ps at TT, +253.0 ps at FF; shift mode +784.3 ps at SS | `signoff run`, third clean rebuild, `6c2a20a` |
+| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +12.1 ps (SS), +10.4 ps (TT), +4.7 ps (FF) in both modes; the FF figure is the input port path from `scan_in[2]`, and every register and macro path at FF has 5.4 ps or more | `signoff run`, third clean rebuild, `6c2a20a` |
+| core insertion delay at SS | 350 ps | 319.8 ps (433.0 ps on the first pass) | `make own-checks`, third clean rebuild, `6c2a20a` |
+| core skew at SS | 80 ps | 67.9 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
+| stream skew at SS | 80 ps | 38.1 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
+| clock slew at register pins, TT | 60 ps | 53.1 ps (core), 38.6 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, third clean rebuild, `6c2a20a` |
+| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, third clean rebuild, `6c2a20a` |
+| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), third clean rebuild, `6c2a20a` |
+| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | third clean rebuild, `6c2a20a` |
+| static IR drop | 3% per rail | 0.93% VDD, 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), third clean rebuild, `6c2a20a` |
+| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), third clean rebuild, `6c2a20a` |
+| routing | no open, short or violation | clean after 8 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 694,011 um of wire | `signoff run`, third clean rebuild, `6c2a20a` |
+| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,208 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, third clean rebuild, `6c2a20a` |
+| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, third clean rebuild, `6c2a20a` |
+| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, third clean rebuild, `6c2a20a` |
+| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, third clean rebuild, `6c2a20a` |
+| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), third clean rebuild, `6c2a20a` |
+| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, memory map: `handoff_check: PASS`; `rebuilt` passes (7 of 7 committed views equal) | `make handoff` and `signoff run`, third clean rebuild, `6c2a20a` |
 
 ## Status
 
-Nothing is signed off. Release 1.0 is not reached: the whole sign-off of the clean rebuild
-(`make signoff` from an empty build folder, run record "Clean rebuild") ended `SIGNOFF FAIL`
-with 17 checks passing, so no `--release` run was made, and the views committed from it have not
-yet been compared by sign-off's `rebuilt` check.
-The new clock tree met its targets on the routed layout: core insertion 306.6 ps (from 433.0),
-skew 68.6 ps, and the clock slew at TT, which sign-off's `clocks` check now passes. Setup met at
-every corner. The rtl mismatch of the line-sum ring is fixed at its cause, and the register-file
-grid brought the drop of the first pass's layout from 3.58% to 1.33%.
+`signoff run signoff/fpe.toml` (the whole configuration) gives `SIGNOFF PASS` on the layout that
+`make signoff` built from a clean checkout with an empty build folder (run record "Third clean
+rebuild", commit `6c2a20a`): 29 checks pass, and `lock`, `frozen`, `antenna`, `levels` and
+`record` have nothing to judge there. The project's own checks pass but one, the clock
+distribution's layer share, so `make signoff` still exits with an error, and no `--release` run
+was made while that row stands in the pending list. The flow took 1 h 33 min and the sign-off
+parts 39 min; detailed routing peaks at 38.6 GB at 8 threads.
 
-What is open stands in `signoff/pending`, each row with its figure. Four causes account for it:
+The clock tree meets its targets on the routed layout (core insertion 319.8 ps from 433.0 ps on
+the first pass, skew 67.9 ps, TT clock slew 53.1 ps), the register-file grid holds the drop
+under 1%, the rtl check passes on the final netlist, and setup and hold are met in both modes
+at every corner. The ECO stage now reads its parasitics for each corner, as sign-off times
+them, and brought every register and macro hold path at FF to 5.4 ps or more by seven
+threshold-voltage swaps (run record "ECO stage").
 
-- the clock branch and region buffers share their names with their nets, which stops every
-  check that reads the final netlist (gatesim, equiv, rtl, structure, crossings, power, ir),
-  the parasitics of 129 nets and the scan flush; renamed in `be908ca`;
-- the double-width clock rule breaks the kit's width rules on M6 and M7 (`drc`); the rule keeps
-  the layer width from `ce1bf6c`;
-- hold at FF misses by 1.8 ps at four bank address inputs, because the ECO stage, which found
-  them, was stopped in its incremental routing (44 GB, still in its first pass after 15 minutes);
-- 42 clock-gate enable pins exceed the 320 ps slew limit at SS; repair keeps a 20% margin from
-  `be908ca`.
+What is open stands in `signoff/pending` and below:
 
-The fixes of `be908ca` and `ce1bf6c` are not in the recorded layout and need the clock tree and
-routing run again. The next rebuild also balances the regions on the wrong estimate: the near
-regions were padded on M5 and now set the insertion (run record "Clock tree from the corner").
-CI (`make test`) took 27 minutes in a trial on a clean clone.
+- The own target of 90% of the clock distribution wire on M6 and M7 is missed at 88.8% (8,124
+  of 9,147 um): the lines and regions run 98.6% on M6 and M7, and the rest is where the branch
+  nets reach their leaf cells' M1 pins (882 of 3,927 um of branch wire on M2 to M5). Two
+  attempts so far (the double-width rule, then the rule at the layer width with double spacing:
+  83.2% and 88.8%).
+- Hold at FF for flat timing at a top is aimed at 5 ps. Sign-off reads 4.7 ps on one input port
+  path, from `scan_in[2]`, whose figure depends on the port budget: the ECO stage, referencing
+  the input delay as the flow's constraints do, read 5.27 ps there, and the flow's port report
+  11.2 ps.
+- The ECO stage's second branch (delay cells and incremental routing) has not been seen to
+  complete on this design; the swaps sufficed on both later rebuilds.
+
+CI (`make test`) passed in 23 minutes in a trial on a clean clone of `20c65a9` with a copy of
+the locked limits beside it.
 
 ## RTL freeze
 
@@ -117,12 +123,17 @@ Known limits and weaknesses:
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
-- 17% of the clock distribution wire is below M6 (branch nets reaching their leaf cells).
+- 11.2% of the clock distribution wire is below M6 (branch nets reaching their leaf cells).
+- The regions of the core tree are balanced on the tree stage's M5 estimate, which pads the near
+  regions; region 1 carries nine delay buffers (130 ps), and the slowest core path runs through
+  it (run record "Clock tree from the corner").
+- The flow and sign-off reference the input and output budgets to different register clock
+  pins, so the flow's port slack differs from sign-off's by several picoseconds (11.2 against
+  4.7 ps of input hold at FF on one path).
 - The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
   after the floorplan.
-- The SPEF and netlist views of the clean rebuild carry the name clash above.
 
 ## Tools
 
@@ -146,5 +157,5 @@ Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the machine's sig
 | `make cases` | regenerate `tests/cases` from the model |
 
 `build/` is best a link to a folder outside the checkout, since the flow writes several GB
-there. Detailed routing needs about 37 GB of memory at 8 threads, so it is never run beside
+there. Detailed routing needs about 39 GB of memory at 8 threads, so it is never run beside
 sign-off or a second routing job.
