@@ -127,9 +127,13 @@ What the stage has not shown
 ============================
 
 Since the swaps have sufficed on both rebuilds, the stage's second branch (delay cells and
-incremental detailed routing) has not run since the clean rebuild at ``ba79d41``, where it was
-stopped at 44 GB in its first pass. That branch is still not seen to complete on this design,
-and a layout whose hold cannot be met by swaps would go to it.
+incremental detailed routing) does not run in the flow. A trial on a copy of the third clean
+rebuild's routed database, with the delay-cell target raised from 0 to 6 ps in a scratch copy of
+``flow/eco.tcl`` (not committed), ran the branch through unattended: after the 7 swaps it put 9
+delay cells in front of 9 endpoints under 6 ps, routed 18 nets again without a DRT-1231 stop,
+and read hold 6.09 ps and setup 24.1 ps afterwards, with no failure note. The stage took 43 min
+and peaked at 41.4 GB at 8 threads. The trial's layout was not taken through sign-off's DRC or
+LVS.
 
 Memory of detailed routing
 ==========================

@@ -82,8 +82,10 @@ What is open stands in `signoff/pending` and below:
   path, from `scan_in[2]`, whose figure depends on the port budget: the ECO stage, referencing
   the input delay as the flow's constraints do, read 5.27 ps there, and the flow's port report
   11.2 ps.
-- The ECO stage's second branch (delay cells and incremental routing) has not been seen to
-  complete on this design; the swaps sufficed on both later rebuilds.
+- The ECO stage's second branch (delay cells and incremental routing) does not run in the
+  flow, since the swaps sufficed; a trial with a 6 ps target ran it through (9 delay cells, 18
+  nets routed again, 43 min, 41.4 GB at 8 threads), but that layout was not signed off (run
+  record "ECO stage").
 
 CI (`make test`) passed in 23 minutes in a trial on a clean clone of `20c65a9` with a copy of
 the locked limits beside it.
@@ -118,8 +120,9 @@ Known limits and weaknesses:
   condition, so the four-state check sees a stuck control register as a missing frame.
 - Paths through the macros are timed on their typical-only views with a doubled derate, and one
   set of extraction rules serves all corners, so the slack near the macros is an estimate.
-- The ECO stage has not been seen to complete its routing step on this design; when it fails or
-  is stopped the layout goes on unrepaired with a note that the own checks report.
+- The ECO stage's routing step has completed only in a trial whose layout was not signed off;
+  when it fails or is stopped the layout goes on unrepaired with a note that the own checks
+  report.
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
