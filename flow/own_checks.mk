@@ -51,3 +51,21 @@ port-report:
 	    && grep -q '^complete$$' $(OWN_DIR)/ports_$$corner.txt || { tail -n 5 $(OWN_DIR)/ports_$$corner.log; exit 1; }; \
 	  cat $(OWN_DIR)/ports_$$corner.txt; \
 	done
+
+# A branch net run on M4 away from its pins, and a line partly on M5, must
+# each fail the layer check of the clock distribution.
+.PHONY: own-checks-broken
+own-checks-broken:
+	mkdir -p $(OWN_DIR)/broken
+	for case in "branch M4" "line M5"; do \
+	  set -- $$case; \
+	  $(PYTHON) tests/clock_layers/break_def.py --net $$1 --layer $$2 $(DEF) $(OWN_DIR)/broken/$$1.def || exit 1; \
+	  if openroad -python -exit -no_splash -no_init flow/own_checks.py --odb $(ODB) --platform $(PLATFORM) \
+	      --def $(OWN_DIR)/broken/$$1.def --only "clock distribution routing" \
+	      --report $(OWN_DIR)/broken/$$1.txt > $(OWN_DIR)/broken/$$1.log 2>&1; then \
+	    echo "own checks passed a $$1 net on $$2"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  clock distribution wire below M6 farther than" $(OWN_DIR)/broken/$$1.txt \
+	    || { tail -n 5 $(OWN_DIR)/broken/$$1.log; exit 1; }; \
+	  grep "^FAIL" $(OWN_DIR)/broken/$$1.txt; \
+	done

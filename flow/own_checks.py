@@ -7,16 +7,18 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import clock_layers  # noqa: E402
+
 CORE_CLOCK = "core_clk"
 INFORMATION_CLOCKS = ["stream_clk"]
 MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
 MAX_TYPICAL_SLEW_PS = 60.0
-DISTRIBUTION_NETS = re.compile(r"^core_clk_(root|line|region|branch)")
 RULED_NETS = re.compile(r"^core_clk_(root|line\d+_\d+|region\d+_net)$")
 DISTRIBUTION_RULE = "trunk_rule"
-DISTRIBUTION_LAYERS = {"M6", "M7"}
-MIN_DISTRIBUTION_SHARE = 0.9
+ACCESS_REACH_UM = 2.0
+ACCESS_PER_PIN_UM = 2.0
 CORE_MACRO_CLOCK_PINS = 22
 SLVT_SHARE = 0.25
 WITHDRAWN = "fakeram7_256x256"
@@ -28,12 +30,13 @@ PLATFORM_FOLDERS = ["lef", "lib", "gds"]
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, type=Path)
 parser.add_argument("--platform", required=True, type=Path)
-parser.add_argument("--clock-report", required=True, type=Path)
+parser.add_argument("--clock-report", type=Path)
 parser.add_argument("--clock-log", type=Path)
-parser.add_argument("--typical-report", required=True, type=Path)
-parser.add_argument("--fast-report", required=True, type=Path)
+parser.add_argument("--typical-report", type=Path)
+parser.add_argument("--fast-report", type=Path)
 parser.add_argument("--def", dest="def_file", type=Path)
 parser.add_argument("--report", required=True, type=Path)
+parser.add_argument("--only", help="run only this check, as named in the report")
 args = parser.parse_args()
 
 lines = []
@@ -83,7 +86,7 @@ def need_block():
 # clock tree
 def clock_tree():
     where = f", see {args.clock_log}" if args.clock_log else ""
-    if not args.clock_report.is_file():
+    if args.clock_report is None or not args.clock_report.is_file():
         raise RuntimeError(f"{args.clock_report} was not written{where}")
     text = args.clock_report.read_text()
     if not re.search(r"^complete$", text, re.M):
@@ -125,7 +128,7 @@ def clock_tree():
 
 # clock slew at the typical corner, at every register and macro clock pin
 def typical_slew():
-    if not args.typical_report.is_file():
+    if args.typical_report is None or not args.typical_report.is_file():
         raise RuntimeError(f"{args.typical_report} was not written")
     text = args.typical_report.read_text()
     if not re.search(r"^complete$", text, re.M) or not re.search(r"^corner typical$", text, re.M):
@@ -144,7 +147,7 @@ def typical_slew():
 # insertion and skew at the typical and fast corners, for the top's clock budget
 def other_corners():
     for report in (args.typical_report, args.fast_report):
-        if not report.is_file():
+        if report is None or not report.is_file():
             raise RuntimeError(f"{report} was not written")
         text = report.read_text()
         corner = re.search(r"^corner (\S+)$", text, re.M)
@@ -155,99 +158,53 @@ def other_corners():
             say(f"      {name} at the {corner.group(1)} corner: insertion delay {float(latest):.1f} ps, skew {float(latest) - float(earliest):.1f} ps (no limit)")
 
 
-# Wire length by layer of one net's routing in a DEF. A routing statement
-# starts on its layer and changes layer at every via on its way, so each
-# segment counts on the layer that the last via left it on.
-def via_layers(text):
-    layers = {}
-    vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
-    for name, body in re.findall(r"-\s+(\S+)(.*?);", vias.group(1) if vias else "", re.S):
-        found = re.search(r"\+\s*LAYERS\s+(M\d)\s+\S+\s+(M\d)", body)
-        metals = [found.group(1), found.group(2)] if found else sorted(set(re.findall(r"RECT\s+(M\d)\b", body)))
-        if len(metals) == 2:
-            layers[name] = tuple(metals)
-    return layers
-
-
-ROUTE_TOKENS = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)")
-
-
-def routed_length(entry, vias, scale):
-    length = {}
-    routing = re.search(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s(.*)", entry, re.S)
-    if routing is None:
-        return length
-    tokens = ROUTE_TOKENS.findall("NEW " + routing.group(1))
-    index = 0
-    layer = None
-    previous = None
-    while index < len(tokens):
-        x, y, word = tokens[index]
-        index += 1
-        if word in ("NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD"):
-            layer = tokens[index][2]
-            if not re.fullmatch(r"M\d", layer):
-                raise RuntimeError(f"unparsed routing statement at layer {layer!r}")
-            index += 1
-            previous = None
-            continue
-        if word == "":
-            point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
-            if previous is not None:
-                length[layer] = length.get(layer, 0.0) + (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / scale
-            previous = point
-            continue
-        if word in ("TAPER", "VIRTUAL"):
-            continue
-        if word in ("TAPERRULE", "STYLE", "SHAPE", "MASK"):
-            index += 1
-            continue
-        if word == "RECT":
-            while index < len(tokens) and tokens[index][2] != ")":
-                index += 1
-            index += 1
-            continue
-        if re.fullmatch(r"\d+", word):
-            continue
-        standard = re.fullmatch(r"VIA(\d)(\d)\w*", word)
-        pair = vias.get(word) or ((f"M{standard.group(1)}", f"M{standard.group(2)}") if standard else None)
-        if pair is None or layer not in pair:
-            raise RuntimeError(f"via {word} does not join layer {layer}")
-        layer = pair[1] if layer == pair[0] else pair[0]
-    return length
-
-
-# distribution nets keep their rule and their layers on the routed layout
+# The clock distribution runs on M6 and M7 apart from the access to its
+# pins. Wire below M6 counts as pin access within ACCESS_REACH_UM of a pin of
+# its own net, and every net is held to ACCESS_PER_PIN_UM of it a pin.
 def distribution_routing():
     if args.def_file is None or not args.def_file.is_file():
         raise RuntimeError("no routed DEF was given, so the rule and layers of the clock distribution were not read")
     text = args.def_file.read_text()
-    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    vias = via_layers(text)
-    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
-    length = {}
-    without_rule = []
-    count = 0
-    ruled = 0
-    for entry in nets.split(";"):
-        name = re.match(r"\s*-\s+(\S+)", entry)
-        if not name or not DISTRIBUTION_NETS.match(name.group(1)):
+    scale = need_block().getDbUnitsPerMicron()
+    pins = {}
+    for net in need_block().getNets():
+        name = net.getName()
+        if not clock_layers.DISTRIBUTION_NETS.match(name):
             continue
-        count += 1
-        if RULED_NETS.match(name.group(1)):
-            ruled += 1
-            if not re.search(rf"\+\s+NONDEFAULTRULE\s+{DISTRIBUTION_RULE}\b", entry):
-                without_rule.append(name.group(1))
-        for layer, value in routed_length(entry, vias, scale).items():
-            length[layer] = length.get(layer, 0.0) + value
-    if count == 0:
-        raise RuntimeError(f"no clock distribution net in {args.def_file}")
-    total = sum(length.values())
-    upper = sum(value for layer, value in length.items() if layer in DISTRIBUTION_LAYERS)
-    layers = ", ".join(f"{layer} {value:.0f} um" for layer, value in sorted(length.items()))
-    check(ruled > 0 and not without_rule, f"{ruled - len(without_rule)} of {ruled} root, line and region nets carry {DISTRIBUTION_RULE} {without_rule[:3]}")
-    check(total > 0 and upper >= MIN_DISTRIBUTION_SHARE * total,
-          f"clock distribution wire {upper:.0f} of {total:.0f} um on M6 and M7 ({layers}; at least {100 * MIN_DISTRIBUTION_SHARE:g}%)")
+        boxes = [terminal.getBBox() for terminal in list(net.getITerms()) + list(net.getBTerms())]
+        pins[name] = [(box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale) for box in boxes]
+    if not pins:
+        raise RuntimeError(f"no clock distribution net in {args.odb}")
+    figures, per_net = clock_layers.distribution_wire(text, pins, ACCESS_REACH_UM)
+    missing = sorted(set(pins) - set(per_net))
+    if missing:
+        raise RuntimeError(f"{len(missing)} clock distribution nets of the database are not in {args.def_file} {missing[:3]}")
+    ruled = [name for name in per_net if RULED_NETS.match(name)]
+    without_rule = [name for name in ruled if per_net[name][3] != DISTRIBUTION_RULE]
+    check(ruled and not without_rule, f"{len(ruled) - len(without_rule)} of {len(ruled)} root, line and region nets carry {DISTRIBUTION_RULE} {without_rule[:3]}")
+
+    total = upper = 0.0
+    for kind in ("root", "line", "region", "branch"):
+        if kind not in figures:
+            raise RuntimeError(f"no {kind} net of the clock distribution in {args.def_file}")
+        item = figures[kind]
+        layers = ", ".join(f"{layer} {value:.0f}" for layer, value in sorted(item["layers"].items()))
+        say(f"      {kind}: {item['nets']} nets, {item['pins']} pins, M6 and M7 {item['upper']:.0f} um, "
+            f"below M6 {item['access']:.1f} um of pin access and {item['elsewhere']:.1f} um elsewhere ({layers} um)")
+        total += item["upper"] + item["access"] + item["elsewhere"]
+        upper += item["upper"]
+    if total == 0:
+        raise RuntimeError(f"the clock distribution has no routed wire in {args.def_file}")
+    say(f"      all distribution wire on M6 and M7: {upper:.0f} of {total:.0f} um ({100 * upper / total:.1f}%, for information)")
+
+    stray = sorted(((elsewhere, name) for name, (count, below, elsewhere, rule) in per_net.items() if elsewhere > 0), reverse=True)
+    check(not stray, f"clock distribution wire below M6 farther than {ACCESS_REACH_UM:g} um from a pin of its net "
+          f"{sum(length for length, name in stray):.1f} um on {len(stray)} nets {[f'{name} {length:.1f}' for length, name in stray[:3]]} (none)")
+    heavy = sorted(((below / count if count else below, name) for name, (count, below, elsewhere, rule) in per_net.items()
+                    if below > ACCESS_PER_PIN_UM * count), reverse=True)
+    worst = max((below / count if count else below, name) for name, (count, below, elsewhere, rule) in per_net.items())
+    check(not heavy, f"clock distribution pin access below M6 at most {worst[0]:.2f} um a pin on {worst[1]}, "
+          f"{len(heavy)} nets over {ACCESS_PER_PIN_UM:g} um a pin {[name for length, name in heavy[:3]]}")
 
 
 # the ECO stage leaves a note when it passed the routed database on unrepaired
@@ -308,14 +265,14 @@ def withdrawn_macro():
           f"{WITHDRAWN} in {len(found)} of {scanned} platform files {found[:3]}, {len(masters)} database masters, {len(instances)} instances (none)")
 
 
-guarded("clock tree", clock_tree)
-guarded("typical clock slew", typical_slew)
-guarded("clock distribution routing", distribution_routing)
-guarded("other corners", other_corners)
-guarded("ECO stage", eco_stage)
-guarded("SLVT share", slvt_share)
-guarded("utilization", utilization)
-guarded("withdrawn macro", withdrawn_macro)
+checks = [("clock tree", clock_tree), ("typical clock slew", typical_slew), ("clock distribution routing", distribution_routing),
+          ("other corners", other_corners), ("ECO stage", eco_stage), ("SLVT share", slvt_share),
+          ("utilization", utilization), ("withdrawn macro", withdrawn_macro)]
+if args.only and args.only not in dict(checks):
+    check(False, f"no own check named {args.only!r}")
+for name, step in checks:
+    if args.only in (None, name):
+        guarded(name, step)
 
 say(f"own_checks: {'FAIL' if failures else 'PASS'}, {len(failures)} failed on {args.odb}")
 args.report.parent.mkdir(parents=True, exist_ok=True)
