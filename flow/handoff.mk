@@ -12,7 +12,8 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_SDC ?= $(CURDIR)/constraints/func.sdc
 HANDOFF_VIEWS ?= fpe.gds fpe.lef fpe.v fpe_pg.v fpe_slow.lib fpe_typical.lib fpe_fast.lib fpe_shift_slow.lib \
-	fpe_slow.spef fpe_typical.spef fpe_fast.spef fpe_func.sdc fpe_shift.sdc
+	fpe_slow.spef fpe_typical.spef fpe_fast.spef fpe_func.sdc fpe_shift.sdc \
+	fpe_func_exceptions.sdc fpe_shift_exceptions.sdc fpe_scan_chains.txt
 
 # Set to placement for a database that is not routed yet.
 HANDOFF_PARASITICS ?= rcx
@@ -24,7 +25,7 @@ handoff_run = $(HANDOFF_OPENROAD) flow/$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 \
 
 .PHONY: handoff
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff-readback handoff-exceptions-check handoff-scan-broken
 	openroad -python -no_splash -no_init -exit flow/handoff_check.py \
 		--odb $(HANDOFF_ODB) --handoff $(HANDOFF) $(HANDOFF_VIEWS)
 
@@ -86,9 +87,24 @@ $(HANDOFF)/fpe_%.sdc: $(HANDOFF_ODB) constraints/%.sdc $(HANDOFF_KIT) flow/hando
 		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_INTERFACE=$@ HANDOFF_MODE=$* \
 		$(call handoff_run,handoff_sdc.tcl,sdc_$*,$@)
 
+# The netlist and the slow SPEF read back in a session without the database,
+# as a top reads them.
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF)/fpe.v $(HANDOFF)/fpe_slow.spef $(HANDOFF_KIT) flow/handoff_readback.tcl
+	. $(HANDOFF_KIT) && HANDOFF_NETLIST=$(HANDOFF)/fpe.v HANDOFF_SPEF=$(HANDOFF)/fpe_slow.spef \
+		sta -no_splash -exit -threads 1 flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; \
+		status=$$?; grep '^readback:' $(HANDOFF_WORK)/readback.log; \
+		messages=$$(grep -c -E '^(Warning|Error|\[WARNING|\[ERROR)' $(HANDOFF_WORK)/readback.log); \
+		[ $$status -eq 0 ] && [ $$messages -eq 0 ] && grep -q '^readback: PASS' $(HANDOFF_WORK)/readback.log \
+		|| { echo "readback: FAIL, $$messages messages, see $(HANDOFF_WORK)/readback.log"; tail -n 5 $(HANDOFF_WORK)/readback.log; exit 1; }
+
+include flow/handoff_exceptions.mk
+include flow/handoff_scan.mk
+
 # The text views are committed in views/ and sign-off compares them with the
 # ones built here.
-HANDOFF_COMMITTED = fpe.lef fpe_slow.lib fpe_typical.lib fpe_fast.lib fpe_shift_slow.lib fpe_func.sdc fpe_shift.sdc
+HANDOFF_COMMITTED = fpe.lef fpe_slow.lib fpe_typical.lib fpe_fast.lib fpe_shift_slow.lib fpe_func.sdc fpe_shift.sdc \
+	fpe_func_exceptions.sdc fpe_shift_exceptions.sdc fpe_scan_chains.txt
 
 .PHONY: handoff-commit
 handoff-commit: handoff

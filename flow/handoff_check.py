@@ -115,7 +115,7 @@ for view in [view for view in args.views if view.endswith(".lib")]:
     check(ports and not missing, f"{view} has the cell {args.top} with a pin for each of the {len(ports)} ports {missing[:4]}")
 
 # interface constraints
-for view in [view for view in args.views if view.endswith(".sdc")]:
+for view in [view for view in args.views if view.endswith(".sdc") and not view.endswith("_exceptions.sdc")]:
     text = read_view(view)
     check("create_clock" in text and "get_pins" not in text, f"{view} creates its clocks and names no inner pin")
 

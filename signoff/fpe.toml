@@ -74,3 +74,7 @@ built = "build/handoff/fpe_*.lib"
 [[rebuilt]]
 committed = "views/fpe_*.sdc"
 built = "build/handoff/fpe_*.sdc"
+
+[[rebuilt]]
+committed = "views/fpe_scan_chains.txt"
+built = "build/handoff/fpe_scan_chains.txt"
