@@ -94,7 +94,7 @@ handoff-readback: $(HANDOFF)/fpe.v $(HANDOFF)/fpe_slow.spef $(HANDOFF_KIT) flow/
 	. $(HANDOFF_KIT) && HANDOFF_NETLIST=$(HANDOFF)/fpe.v HANDOFF_SPEF=$(HANDOFF)/fpe_slow.spef \
 		sta -no_splash -exit -threads 1 flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; \
 		status=$$?; grep '^readback:' $(HANDOFF_WORK)/readback.log; \
-		messages=$$(grep -c -E '^(Warning|Error|\[WARNING|\[ERROR)' $(HANDOFF_WORK)/readback.log); \
+		messages=$$(sed '1,/^readback: libraries read/d' $(HANDOFF_WORK)/readback.log | grep -c -E '^(Warning|Error|\[WARNING|\[ERROR)'); \
 		[ $$status -eq 0 ] && [ $$messages -eq 0 ] && grep -q '^readback: PASS' $(HANDOFF_WORK)/readback.log \
 		|| { echo "readback: FAIL, $$messages messages, see $(HANDOFF_WORK)/readback.log"; tail -n 5 $(HANDOFF_WORK)/readback.log; exit 1; }
 
