@@ -51,9 +51,12 @@ signoff-run: handoff-final
 	@$(PYTHON) -c 'import pytest' || { echo "pytest is missing: the model tests of the fault list need it"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
+# the altered layouts run even when the own checks fail
 own-checks-final:
-	$(MAKE) --no-print-directory own-checks ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef DEF=$(FLOW_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory own-checks-broken ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory own-checks ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef DEF=$(FLOW_RESULTS)/6_final.def; \
+	checks=$$?; \
+	$(MAKE) --no-print-directory own-checks-broken ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_RESULTS)/6_final.def \
+	&& [ $$checks -eq 0 ]
 
 scan-flush-final:
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_RESULTS)/6_final.v

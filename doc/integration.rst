@@ -93,8 +93,9 @@ output setup path ends at ``scan_out``. In the shift mode both scan ports are ti
 register clock pin of its own choosing, so its hold figures at the ports differ from these: on
 the same layout it reads 4.7 ps at FF for the input hold path from ``scan_in[2]`` to
 ``u_chirp_out/g_cordic[8].u_stage.x_out[5]``, where this report reads 11.2 ps (run record "Third
-clean rebuild"). Flat timing of the top reads hold inside a block 4 to 6 ps worse than the block
-alone.
+clean rebuild"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
+("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
+no run of the project has timed the block inside a top.
 
 Resets
 ======
@@ -300,7 +301,7 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Third clean rebuild".
+it rebuilds. The views of record are those of run record "Release 1.0", equal to the third clean rebuild's.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,15 @@ it rebuilds. The views of record are those of run record "Third clean rebuild".
      - interface constraints of each mode, in ps and fF: clocks, port delays, drivers and loads
      - ``write_sdc`` from the mode's constraints with ideal clocks, keeping the commands on
        ports and clocks
+   * - ``fpe_func_exceptions.sdc``, ``fpe_shift_exceptions.sdc``
+     - the block's own exceptions of each mode, for flat timing at the top: synchronizer
+       inputs, raw resets and case analysis, on leaf pins without an instance prefix
+     - ``flow/handoff_exceptions.tcl`` from the mode's constraints on the final database
+   * - ``fpe_scan_chains.txt``
+     - scan chains in shift order with clock, ports, length and the inversion parities of each
+       flop, and the flops kept off the chains
+     - ``flow/handoff_scan.py``, traced on the flow's ``6_final.v`` and checked against the
+       stitcher's ``scan_chains.txt``
    * - ``memory_map.csv``
      - bank, word address and slot of every sample
      - ``make memory-map`` from the bit-true model (section "Memory map")
@@ -342,13 +352,68 @@ drivers count in their place. The models carry the insertion delay of both clock
 on-chip variation derate, so the top's derates apply to the block's arcs. In the functional
 models ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds
 the scan enable at 0; the shift model times them. ASAP7 has one set of extraction rules, so the
-three SPEF files are the same extraction. In the views of the clean rebuild the 129 clock branch
-and region nets share their buffers' names, so a SPEF reader takes their nodes for pins and a
-Verilog reader refuses the netlist; the views of the next rebuild will not have this clash.
+three SPEF files are the same extraction. ``make handoff`` reads ``fpe.v`` and ``fpe_slow.spef``
+back in an OpenSTA session of their own, without the database, and fails on any message of the
+reader or on a driver of a loaded net without parasitics. On the views of record both read back
+without a message, and the 27 drivers without parasitics drive no load (25 unused outputs of
+the FFT delay-line register file and the tree's two dummy loads). The clock branch and region
+nets are named apart from their buffers (``core_clk_branch12`` drives ``core_clk_branch12_net``),
+so the name clash of the first clean rebuild's views is gone (run record "Release 1.0").
 
 In the interface constraints the port delays are written against the clocks, while the block's
 own timing counts them from the mean clock arrival at its port registers. The exceptions that
-end on the synchronizers inside the block and the derates are left out.
+end on the synchronizers inside the block and the derates are left out of them, and the
+exceptions stand in files of their own.
+
+``fpe_func_exceptions.sdc`` and ``fpe_shift_exceptions.sdc`` contain the block's own exceptions
+of each mode for a top that times ``fpe.v`` flat. In the functional mode the crossings into the
+first stage of every synchronizer (35 pins) and the raw resets (``core_rst_n``,
+``stream_rst_n``) are bounded by 1000 ps without a hold check, and ``scan_en`` and ``scan_mode``
+are held at 0. In the shift mode the crossings keep the same bound, and ``scan_en``,
+``scan_mode``, ``core_rst_n`` and ``stream_rst_n`` are held at 1. The reasons are those of the
+block's own constraints. Every object is a leaf pin named without an instance prefix, and the
+comment above each command gives the number of pins it must find. A port of the block is named
+by the pins that its net drives inside the block, because ``get_ports`` inside an instance
+returns the ports of the top. The reset bound is therefore written ``-through`` the reset input
+buffers, so at the top it covers the whole path from the top's own start point. In OpenSTA the
+top reads the file once for each instance of ``fpe``::
+
+    current_instance u_fpe_0
+    read_sdc fpe_func_exceptions.sdc
+    current_instance
+
+OpenROAD does not resolve names below the current instance, so there every name in braces is
+prefixed with the instance path and the file is read at the top. The derates of the two macros
+are not in these files, and the top applies its own. ``make handoff`` reads both files into a top
+with two instances of ``fpe.v``, one session a mode, and fails if any list finds another number of
+pins than its comment gives, if the timer prints a message, or if an exception has no effect
+(each target pin must change from a setup check with a hold path to a bounded path without one,
+and each case pin from free to its value). A copy with one name altered must fail the same
+check. In the shift mode two synchronizer first stages have no path once the case values
+apply, and the check lists them without judging them.
+
+``fpe_scan_chains.txt`` describes the scan chains of the final netlist for pattern generation.
+The chains are traced on the netlist itself, from each ``scan_in`` port through the SI pins and
+QN outputs of the flops and through any buffers and inverters on the links, to the ``scan_out``
+port of the same index. The header gives the inputs that shift mode holds at 1 (``scan_en``,
+``scan_mode``, ``core_rst_n`` and ``stream_rst_n``), one line for each chain with its clock,
+active edge, ports, length and inversion from ``scan_in`` to ``scan_out``, and the flops kept off
+the chains, which are the four reset synchronizer flops. One line for each flop follows in shift
+order, position 0 being next to ``scan_in``. Because the scan flops have only an inverting
+output, each flop line carries two parities: ``in`` counts the inversions between ``scan_in``
+and the flop's SI, and ``out`` those between the value the flop captures and ``scan_out``, its
+own QN included. A bit b shifted in is captured as b XOR ``in``, and a captured value v appears
+at ``scan_out`` as v XOR ``out``.
+
+The generator writes no file when a chain does not run from its ``scan_in`` to its own
+``scan_out``, when a flop drives two scan inputs or lies on two chains, when a scan flop other
+than the listed exceptions is left off, when the SE pin of a chain flop is not driven by
+``scan_en``, when the flops of a chain differ in clock root or edge, or when a line of the
+netlist cannot be read. Clock roots are found by tracing each clock pin back through the
+buffers and clock gates of the tree to ``core_clk`` or ``stream_clk``. The length, first and last
+flop of every chain and the list of flops off the chains must also agree with the stitcher's
+table ``scan_chains.txt``, which gives no order inside a chain. ``make handoff`` also runs the
+generator on a copy of the netlist with one SI tied low, which it must refuse.
 
 The check fails when a view is missing or empty, when the SIZE of the LEF differs from the die of
 the database, when the LEF or a Liberty view lacks a pin for a port of the netlist's top module,

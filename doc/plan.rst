@@ -329,6 +329,12 @@ The clocks are asynchronous. The crossings are the FIFO pointers (Gray, two stag
 words (qualified by those pointers), the admission grant (a level through a synchronizer) and
 each domain's reset as seen by the other.
 
+Hold is signed off at 0 ps, and the block aims at 5 ps at FF on every path as an allowance for
+the top. A top that times its instances flat, from the netlist and the SPEF, extracts the
+boundary nets again and drives the clock ports from its own tree, so it can read hold inside a
+block a few picoseconds worse than the block alone. The 5 ps is an allowance that this plan
+keeps, not a measured figure, since no run of the project times the block inside a top.
+
 The core tree must arrive within 350 ps of insertion and 80 ps of skew at SS, over flops and
 macro clock pins, with a clock slew of at most 60 ps at every register clock pin at TT. The
 stream tree has the same skew and slew limits. The farthest core sinks are the output FIFO write
@@ -378,15 +384,26 @@ The clock-tree scripts of the flow build the core tree in four steps:
 #. A root buffer at the port drives one head buffer for each region. From its head, each line
    runs north in a column of its own (1.5 um apart) to the region's row and then east, with a
    repeater every 110 um, so that no path turns back on itself. A repeater that would land on a
-   macro slides back along its line. The root net, the lines and the region and branch nets
-   carry a rule of double spacing (the kit forbids even multiples of the minimum width on M6 and M7), and every distribution net is routed on M6 and M7. Leaf nets are routed on the
-   signal layers.
+   macro slides back along its line. The root net, the lines and the region nets carry a rule
+   of double spacing (the kit forbids even multiples of the minimum width on M6 and M7). Every
+   distribution net, branch nets included, is routed on M6 and M7 apart from the access to its
+   pins. Leaf nets are routed on the signal layers.
 #. Regions that the root reaches early get SLVT ``BUFx4f`` delay buffers ahead of their region
    buffer, until their latest leaf input is within one step (about 20 ps) of the latest of all,
    and are timed again and topped up once.
    Each leaf cell is then sized, first to the smallest size that keeps its sinks' slew under
    65 ps at SS on the worse edge with M3's resistance on the leaf net, and then, from there up, to the size whose
    sinks arrive nearest the latest of the leaves' earliest arrivals.
+
+The cell pins of the distribution are on M1, so each pin is reached from M6 by a via stack
+with short jogs on M2 to M5. The layout keeps this rule: wire of a distribution net below M6
+lies within 2 um of a pin of its own net, and a net carries at most 2 um of such wire for each
+of its pins. The 2 um reach holds the via stack and the jogs that lead from an M1 pin to a free
+M6 track, and on the routed layout the median net carries 0.40 um a pin and the 95th percentile
+1.69 um (run record "Release 1.0"). The layout was first held to 90% of all distribution wire on
+M6 and M7. That measure counted the access to about 1,400 pins, which no routing setting
+removes, and read 88.8%. It was replaced by the rule above, which the present layout misses by
+111.8 um of wire on 21 branch nets.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

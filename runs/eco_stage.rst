@@ -4,8 +4,8 @@ ECO stage
 
 The ECO stage (``make eco``: ``flow/eco_extract.tcl``, then ``flow/eco.tcl``) repairs hold on
 the routed database, with the stage's own extraction of the routed wires and the constraints
-read again on the extracted clock tree. Its target is 5 ps of hold slack at FF, since flat timing
-at a top reads hold inside a block 4 to 6 ps worse than the block alone.
+read again on the extracted clock tree. Its target is 5 ps of hold slack at FF, the allowance for
+the top's flat timing that "Scarp-FPE design plan" keeps (section "Clocks").
 
 History
 =======
