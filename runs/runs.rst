@@ -105,6 +105,16 @@ Runs
      - 0 after detailed routing; 0 judged markers in sign-off's DRC
      - 14,642
      - "Third clean rebuild"
+   * - ``base`` release 1.0 run
+     - ``3b07eed`` (flow), ``7a0bc62`` (``make signoff`` and ``--release``)
+     - GDS, whole sign-off (verdicts not read; every finished check passed)
+     - +24.4 (ECO stage's reading, SS)
+     - 0
+     - +5.27 (ECO stage's reading, FF)
+     - 0
+     - 0 after detailed routing; ``drc`` passes
+     - 14,642
+     - "Release 1.0"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are

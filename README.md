@@ -41,6 +41,7 @@ Run records are in `runs/`.
 | core skew at SS | 80 ps | 67.9 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
 | stream skew at SS | 80 ps | 38.1 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
 | clock slew at register pins, TT | 60 ps | 53.1 ps (core), 38.6 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, third clean rebuild, `6c2a20a` |
+| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed: 111.8 um below M6 away from pins on 21 branch nets, 5.37 um a pin at most (911 of 1,023 um below M6 is pin access; 88.8% of all distribution wire on M6 and M7) | `make own-checks`, release 1.0 run, `7a0bc62` |
 | SLVT share | 25% of cells or less | 20.5% | `make own-checks`, third clean rebuild, `6c2a20a` |
 | outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), third clean rebuild, `6c2a20a` |
 | cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | third clean rebuild, `6c2a20a` |
@@ -52,36 +53,42 @@ Run records are in `runs/`.
 | final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, third clean rebuild, `6c2a20a` |
 | scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, third clean rebuild, `6c2a20a` |
 | high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), third clean rebuild, `6c2a20a` |
-| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, memory map: `handoff_check: PASS`; `rebuilt` passes (7 of 7 committed views equal) | `make handoff` and `signoff run`, third clean rebuild, `6c2a20a` |
+| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `7a0bc62` |
 
 ## Status
 
-`signoff run signoff/fpe.toml` (the whole configuration) gives `SIGNOFF PASS` on the layout that
-`make signoff` built from a clean checkout with an empty build folder (run record "Third clean
-rebuild", commit `6c2a20a`): 29 checks pass, and `lock`, `frozen`, `antenna`, `levels` and
-`record` have nothing to judge there. The project's own checks pass but one, the clock
-distribution's layer share, so `make signoff` still exits with an error, and no `--release` run
-was made while that row stands in the pending list. The flow took 1 h 33 min and the sign-off
-parts 39 min; detailed routing peaks at 38.6 GB at 8 threads.
+Release 1.0 is not reached, and the block is not signed off as a release. `make signoff` from a
+fresh clone with an empty build folder and the locked limits beside it (run record "Release
+1.0", flow at `3b07eed`, sign-off at `7a0bc62`) had passed every sign-off check it finished when this was written (its `faults` and `record` still running, so its verdict was not read), and the scan flush and
+the hand-off views pass, but the own checks fail on the clock distribution, so `make signoff`
+exits with an error. The `--release` run on the same layout had passed every check it reached, and its verdict was not read either; it cannot pass while the pending row stands. The layout is the same as the third clean rebuild's. The
+flow took 3 h 48 min on this machine (1 h 33 min on the machine of the third rebuild, with the
+same thread counts and results), and detailed routing peaks at 38.7 GB at 8 threads.
 
 The clock tree meets its targets on the routed layout (core insertion 319.8 ps from 433.0 ps on
 the first pass, skew 67.9 ps, TT clock slew 53.1 ps), the register-file grid holds the drop
 under 1%, the rtl check passes on the final netlist, and setup and hold are met in both modes
-at every corner. The ECO stage now reads its parasitics for each corner, as sign-off times
-them, and brought every register and macro hold path at FF to 5.4 ps or more by seven
+at every corner. The ECO stage reads its parasitics for each corner, as sign-off times them,
+and brought every register and macro hold path at FF to 5.4 ps or more by seven
 threshold-voltage swaps (run record "ECO stage").
 
 What is open stands in `signoff/pending` and below:
 
-- The own target of 90% of the clock distribution wire on M6 and M7 is missed at 88.8% (8,124
-  of 9,147 um): the lines and regions run 98.6% on M6 and M7, and the rest is where the branch
-  nets reach their leaf cells' M1 pins (882 of 3,927 um of branch wire on M2 to M5). Two
-  attempts so far (the double-width rule, then the rule at the layer width with double spacing:
-  83.2% and 88.8%).
-- Hold at FF for flat timing at a top is aimed at 5 ps. Sign-off reads 4.7 ps on one input port
-  path, from `scan_in[2]`, whose figure depends on the port budget: the ECO stage, referencing
-  the input delay as the flow's constraints do, read 5.27 ps there, and the flow's port report
-  11.2 ps.
+- The clock distribution runs on M6 and M7 apart from the access to its M1 pins, and the own
+  check now measures that rule ("Scarp-FPE design plan", section "Clocks"): wire below M6 only
+  within 2 um of a pin of its net, and at most 2 um of it a pin. It replaces the earlier 90% share
+  of all distribution wire on M6 and M7, which counted the access to about 1,400 pins and read
+  88.8% (8,124 of 9,147 um). The layout misses the rule: 911 of the 1,023 um below M6 is pin
+  access, but 111.8 um on 21 branch nets runs on M4 and M5 between pins that stand close together
+  (26.4 um on `core_clk_branch110_net`, whose global route guides already lie on M4), and 13 nets
+  exceed 2 um a pin (5.37 um at most). The cause lies at global routing. A third attempt, which
+  must keep these nets on M6 and M7 in the global router, was not made (run record "Release
+  1.0").
+- Hold at FF for flat timing at a top is aimed at 5 ps, an allowance that the plan keeps for the
+  top ("Scarp-FPE design plan", section "Clocks"). Sign-off reads 4.7 ps on one input port path,
+  from `scan_in[2]`, whose figure depends on the port budget: the ECO stage, referencing the
+  input delay as the flow's constraints do, read 5.27 ps there, and the flow's port report 11.2
+  ps. At a top this path is timed from the top's own driver, not from the budget.
 - The ECO stage's second branch (delay cells and incremental routing) does not run in the
   flow, since the swaps sufficed; a trial with a 6 ps target ran it through (9 delay cells, 18
   nets routed again, 43 min, 41.4 GB at 8 threads), but that layout was not signed off (run
@@ -126,7 +133,7 @@ Known limits and weaknesses:
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
-- 11.2% of the clock distribution wire is below M6 (branch nets reaching their leaf cells).
+- The read-back of the netlist and the SPEF has not yet been seen to fail on a bad input.
 - The regions of the core tree are balanced on the tree stage's M5 estimate, which pads the near
   regions; region 1 carries nine delay buffers (130 ps), and the slowest core path runs through
   it (run record "Clock tree from the corner").
@@ -151,9 +158,9 @@ Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the machine's sig
 | `make test` | what CI runs: model tests, unit benches, gap tests, the memory map checks, the bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to that stage in `build/flow`; a stage reruns only when the content of its inputs or an earlier stage changes |
 | `make signoff` | the flow to GDS, then side by side `signoff run` on the whole design, the own checks, the scan flush and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make own-checks` | clock insertion, skew and slew at SS, TT and FF with the path by segment, the routed rule and layers of the clock distribution, SLVT share, utilization, the ECO stage and the withdrawn macro |
+| `make own-checks` | clock insertion, skew and slew at SS, TT and FF with the path by segment, the routed rule and layers of the clock distribution, SLVT share, utilization, the ECO stage and the withdrawn macro; `make own-checks-broken` shows the layer check failing on a DEF with a branch net run on M4 and one with a line partly on M5 |
 | `make scan-flush` | shifts every scan chain of the final netlist in Icarus |
-| `make handoff` | builds and checks the hand-off views in `build/handoff`: `fpe.gds`, `fpe.lef`, `fpe.v`, `fpe_pg.v`, `fpe_slow.lib`, `fpe_typical.lib`, `fpe_fast.lib`, `fpe_shift_slow.lib`, `fpe_slow.spef`, `fpe_typical.spef`, `fpe_fast.spef`, `fpe_func.sdc`, `fpe_shift.sdc` |
+| `make handoff` | builds and checks the hand-off views in `build/handoff`: `fpe.gds`, `fpe.lef`, `fpe.v`, `fpe_pg.v`, `fpe_slow.lib`, `fpe_typical.lib`, `fpe_fast.lib`, `fpe_shift_slow.lib`, `fpe_slow.spef`, `fpe_typical.spef`, `fpe_fast.spef`, `fpe_func.sdc`, `fpe_shift.sdc`, `fpe_func_exceptions.sdc`, `fpe_shift_exceptions.sdc`, `fpe_scan_chains.txt`; reads the netlist and SPEF back, reads the exceptions into a top of two instances, and shows the exception and scan chain checks failing on altered copies |
 | `make handoff-commit` | copies the text views into `views/`, where sign-off compares them with the ones it rebuilds |
 | `make memory-map`, `memory-map-check`, `memory-map-test` | regenerate `views/memory_map.csv` from the model, compare it with a fresh generation, and check the RTL's address generation against it |
 | `make units`, `gaps`, `xcheck` | the unit benches, the gap tests and the four-state check |
