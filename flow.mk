@@ -55,7 +55,7 @@ cts: place
 
 grt: cts
 	$(FLOW_STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb -- $(FLOW_LATE_INPUTS) \
-		flow/constraints.tcl flow/global_route.tcl -- \
+		flow/constraints.tcl flow/global_route.tcl flow/global_route_post.tcl -- \
 		$(FLOW_LATE_MAKE) do-5_1_grt
 
 route: grt
