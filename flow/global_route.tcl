@@ -14,4 +14,4 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # routed again on M6 and M7 alone once the stage's repairs are done
 # (global_route_post.tcl). The hook is set here so that it belongs to this
 # stage's inputs.
-set ::env(POST_GLOBAL_ROUTE_TCL) $::env(FLOW_DIR)/global_route_post.tcl
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [file normalize [info script]]] global_route_post.tcl]
