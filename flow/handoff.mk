@@ -88,15 +88,26 @@ $(HANDOFF)/fpe_%.sdc: $(HANDOFF_ODB) constraints/%.sdc $(HANDOFF_KIT) flow/hando
 		$(call handoff_run,handoff_sdc.tcl,sdc_$*,$@)
 
 # The netlist and the slow SPEF read back in a session without the database,
-# as a top reads them.
-.PHONY: handoff-readback
-handoff-readback: $(HANDOFF)/fpe.v $(HANDOFF)/fpe_slow.spef $(HANDOFF_KIT) flow/handoff_readback.tcl
-	. $(HANDOFF_KIT) && HANDOFF_NETLIST=$(HANDOFF)/fpe.v HANDOFF_SPEF=$(HANDOFF)/fpe_slow.spef \
-		sta -no_splash -exit -threads 1 flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; \
-		status=$$?; grep '^readback:' $(HANDOFF_WORK)/readback.log; \
-		messages=$$(sed '1,/^readback: libraries read/d' $(HANDOFF_WORK)/readback.log | grep -c -E '^(Warning|Error|\[WARNING|\[ERROR)'); \
-		[ $$status -eq 0 ] && [ $$messages -eq 0 ] && grep -q '^readback: PASS' $(HANDOFF_WORK)/readback.log \
-		|| { echo "readback: FAIL, $$messages messages, see $(HANDOFF_WORK)/readback.log"; tail -n 5 $(HANDOFF_WORK)/readback.log; exit 1; }
+# as a top reads them. $(1) netlist, $(2) SPEF, $(3) log stem.
+handoff_readback = . $(HANDOFF_KIT) && HANDOFF_NETLIST=$(1) HANDOFF_SPEF=$(2) \
+	sta -no_splash -exit -threads 1 flow/handoff_readback.tcl > $(HANDOFF_WORK)/$(3).log 2>&1; \
+	status=$$?; grep '^readback:' $(HANDOFF_WORK)/$(3).log; \
+	messages=$$(sed '1,/^readback: libraries read/d' $(HANDOFF_WORK)/$(3).log | grep -c -E '^(Warning|Error|\[WARNING|\[ERROR)'); \
+	[ $$status -eq 0 ] && [ $$messages -eq 0 ] && grep -q '^readback: PASS' $(HANDOFF_WORK)/$(3).log \
+	|| { echo "readback: FAIL, $$messages messages, see $(HANDOFF_WORK)/$(3).log"; tail -n 5 $(HANDOFF_WORK)/$(3).log; exit 1; }
+
+.PHONY: handoff-readback handoff-readback-broken
+handoff-readback: $(HANDOFF)/fpe.v $(HANDOFF)/fpe_slow.spef $(HANDOFF_KIT) flow/handoff_readback.tcl handoff-readback-broken
+	$(call handoff_readback,$(HANDOFF)/fpe.v,$(HANDOFF)/fpe_slow.spef,readback)
+
+# A copy of the SPEF with one loaded net renamed must be refused.
+handoff-readback-broken: $(HANDOFF)/fpe.v $(HANDOFF)/fpe_slow.spef $(HANDOFF_KIT) flow/handoff_readback.tcl \
+		tests/handoff/break_spef.py | $(HANDOFF_WORK)
+	$(PYTHON) tests/handoff/break_spef.py $(HANDOFF)/fpe_slow.spef $(HANDOFF_WORK)/readback_broken.spef
+	if ( $(call handoff_readback,$(HANDOFF)/fpe.v,$(HANDOFF_WORK)/readback_broken.spef,readback_broken) ); then \
+		echo "FAIL the read-back accepted $(HANDOFF_WORK)/readback_broken.spef"; exit 1; \
+	fi
+	echo "readback: the SPEF with a renamed net was refused, as it must be"
 
 include flow/handoff_exceptions.mk
 include flow/handoff_scan.mk
