@@ -399,11 +399,19 @@ The cell pins of the distribution are on M1, so each pin is reached from M6 by a
 with short jogs on M2 to M5. The layout keeps this rule: wire of a distribution net below M6
 lies within 2 um of a pin of its own net, and a net carries at most 2 um of such wire for each
 of its pins. The 2 um reach holds the via stack and the jogs that lead from an M1 pin to a free
-M6 track, and on the routed layout the median net carries 0.40 um a pin and the 95th percentile
-1.69 um (run record "Release 1.0"). The layout was first held to 90% of all distribution wire on
-M6 and M7. That measure counted the access to about 1,400 pins, which no routing setting
-removes, and read 88.8%. It was replaced by the rule above, which the present layout misses by
-111.8 um of wire on 21 branch nets.
+M6 track. The layout was first held to 90% of all distribution wire on M6 and M7. That measure
+counted the access to about 1,400 pins, which no routing setting removes, and read 88.8%; it was
+replaced by the rule above.
+
+The global router's clock layer range alone did not hold the rule: it left 15 branch nets with
+M4 and M5 runs of up to 11 um between their pins, which the detailed router followed (111.8 um
+of wire away from the pins on 21 nets). Once the global-route stage has made its repairs, the
+flow therefore routes the distribution nets again with M6 and M7 as their only layers, which
+leaves no guide below M6 away from a pin. On the routed layout of run record "Release 1.0" 649
+of the 656 um below M6 is pin access, 92.8% of all distribution wire is on M6 and M7, and no net
+carries more than 1.54 um a pin. The rule is still missed by 7.5 um on 10 nets, where the
+detailed router jogs past a pin's reach (3.3 um of M5 on one branch net, 1.4 um or less on each
+other net).
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and
