@@ -29,7 +29,7 @@ Clocks
 
 The trees are built inside the block, from its clock pins. The table gives the latest arrival
 at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
-the routed block of run record "Third clean rebuild" (commit ``6c2a20a``), with the flow's extraction
+the routed block of run record "Release 1.0" (commit ``e95ab67``), with the flow's extraction
 and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS. The top's
 clock budget for six instances counts these delays from each instance's pin.
 
@@ -41,15 +41,15 @@ clock budget for six instances counts these delays from each instance's pin.
      - TT insertion / skew
      - FF insertion / skew
    * - ``core_clk``
-     - 319.8 / 67.9 ps
-     - 247.0 / 46.7 ps
-     - 210.2 / 39.4 ps
+     - 319.2 / 71.6 ps
+     - 244.3 / 48.4 ps
+     - 207.2 / 38.5 ps
    * - ``stream_clk``
-     - 271.6 / 38.1 ps
-     - 208.9 / 37.0 ps
-     - 173.7 / 36.5 ps
+     - 271.8 / 37.5 ps
+     - 208.8 / 36.4 ps
+     - 173.6 / 36.2 ps
 
-The worst clock slew at a register clock pin at TT is 53.1 ps on the core tree and 38.6 ps on
+The worst clock slew at a register clock pin at TT is 53.5 ps on the core tree and 38.4 ps on
 the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
 the southeast (output).
 
@@ -60,8 +60,8 @@ The stream ports are timed against the mean clock arrival at their port register
 delays of 1.1 ns and output delays of 1.0 ns in the 2.5 ns period. The flags are timed against
 ``core_clk`` with 0.5 ns of output delay. Every port assumes a ``BUFx2_ASAP7_75t_R`` driver and a
 10 fF load. The worst slack the block leaves at its ports in the functional mode, with these
-budgets, is (``make port-report`` on the routed block, the flow's extraction, derates of the
-constraints applied):
+budgets, is (``make port-report`` on the routed block of run record "Release 1.0", the flow's
+extraction, derates of the constraints applied):
 
 .. list-table::
    :header-rows: 1
@@ -72,28 +72,27 @@ constraints applied):
      - Output setup
      - Output hold
    * - SS
-     - 895.5 ps
-     - 12.7 ps
-     - 129.4 ps
-     - 135.7 ps
+     - 894.4 ps
+     - 18.8 ps
+     - 135.4 ps
+     - 133.6 ps
    * - TT
-     - 924.9 ps
-     - 14.0 ps
-     - 223.9 ps
-     - 85.4 ps
+     - 924.0 ps
+     - 14.2 ps
+     - 228.6 ps
+     - 84.1 ps
    * - FF
-     - 940.5 ps
-     - 11.2 ps
-     - 278.9 ps
+     - 939.8 ps
+     - 11.4 ps
+     - 281.5 ps
      - 54.5 ps
 
 The worst input hold paths run from ``scan_in`` to the first register of a chain, and the worst
 output setup path ends at ``scan_out``. In the shift mode both scan ports are timed against the
 100 MHz clock. Sign-off extracts the layout afresh and references each port budget to a
 register clock pin of its own choosing, so its hold figures at the ports differ from these: on
-the same layout it reads 4.7 ps at FF for the input hold path from ``scan_in[2]`` to
-``u_chirp_out/g_cordic[8].u_stage.x_out[5]``, where this report reads 11.2 ps (run record "Third
-clean rebuild"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
+the same layout it reads 5.2 ps at FF for the input hold path from ``scan_in[3]`` to
+``u_parser/receive_sample[37]``, where this report reads 11.4 ps (run record "Release 1.0"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
 ("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
 no run of the project has timed the block inside a top.
 
@@ -236,8 +235,8 @@ them. Every M9 pin of each rail should be fed: the block's own drop figures assu
 at the M9 pins.
 
 Static drop inside the block, with sign-off's workload power and the rail held at every M9 pin,
-is 0.92% on VDD and 0.90% on VSS, worst at the FFT delay-line register file at the west edge
-(run record "Third clean rebuild", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
+is 0.93% (6.5 mV) on VDD and 0.90% on VSS, worst at the FFT delay-line register file at the west edge
+(run record "Release 1.0", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
 processor's 3% per rail the block uses about 0.9% and leaves about 2.1% to the top's grid and
 bumps. The power on the workload at 1.0 GHz is 173.5 mW by sign-off's power check, the macros'
 share being only what their Liberty views state.
@@ -263,7 +262,7 @@ No view of the withdrawn ``fakeram7_256x256`` is used. The flow's technology set
 removes it from its run-time copy of the platform and fails if any file still names it, and the
 own checks (``make own-checks``) fail when a platform file, a database master or an instance
 of the final database names it. On the final layout they found it in none of the platform
-files, masters or instances (run record "Third clean rebuild").
+files, masters or instances (run record "Release 1.0").
 
 Test
 ====
@@ -290,8 +289,9 @@ its input inverted.
      - ``stream_clk``
      - 463
 
-The chain lengths are those of the third clean rebuild, whose final netlist passed the scan
-flush in Icarus (every chain shifted through; run record "Third clean rebuild").
+The chain lengths are those of the layout of record, whose final netlist passed the scan flush
+in Icarus (every chain shifted through; run record "Release 1.0"). ``views/fpe_scan_chains.txt``
+gives the order of each chain (section "Hand-off views").
 
 Hand-off views
 ==============
@@ -301,7 +301,7 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Release 1.0", equal to the third clean rebuild's.
+it rebuilds. The views of record are those of run record "Release 1.0" (commit ``e95ab67``).
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,9 @@ three SPEF files are the same extraction. ``make handoff`` reads ``fpe.v`` and `
 back in an OpenSTA session of their own, without the database, and fails on any message of the
 reader or on a driver of a loaded net without parasitics. On the views of record both read back
 without a message, and the 27 drivers without parasitics drive no load (25 unused outputs of
-the FFT delay-line register file and the tree's two dummy loads). The clock branch and region
+the FFT delay-line register file and the tree's two dummy loads). A copy of ``fpe_slow.spef`` with one
+loaded net renamed must fail the same read-back, and does: the reader warns that the net is not
+found and the net's driver has no parasitics. The clock branch and region
 nets are named apart from their buffers (``core_clk_branch12`` drives ``core_clk_branch12_net``),
 so the name clash of the first clean rebuild's views is gone (run record "Release 1.0").
 

@@ -2,212 +2,337 @@
 Release 1.0
 ===========
 
-Run: the flow from a fresh clone of ``3b07eed`` with an empty build folder and the locked limits
-beside it, then, at ``7a0bc62`` (own checks, hand-off and documents changed, no flow input), the
-hand-off views and ``make signoff SIGNOFF_FLAGS=--record``, and ``signoff run signoff/fpe.toml
---release`` on the same layout. Every flow stage was kept by its content stamp when the clone
-moved from ``3b07eed`` to ``7a0bc62``.
+Run: a fresh clone of ``3b07eed`` with an empty build folder and the locked limits beside it
+built the flow to GDS (the first attempt, below). The global route stage was then changed so
+that the clock distribution nets are routed again on M6 and M7 alone (``9c308bf``,
+``8f9b11e``), the clone was moved to ``9b0aee1`` and ``make flow`` ran again: the content stamps
+kept synthesis, floorplan, placement and the clock tree, whose inputs had not changed, and the
+flow ran global routing, detailed routing, the ECO stage and finishing anew. ``make
+handoff-commit`` built the views of this layout, which were committed with the pending list at
+``e95ab67``; the clone was moved there, and ``make signoff SIGNOFF_FLAGS=--record`` and
+``signoff run signoff/fpe.toml --release -j 4`` ran side by side on the same layout. The layout
+is the one that ``make signoff`` builds at ``e95ab67``. Flow at 4 threads up to placement and 8
+after, sign-off at ``-j 8``.
 
-Release 1.0 is not reached. The clock distribution leaves 111.8 um of wire below M6 away from
-its pins on 21 branch nets, so the own checks fail and the pending list is not empty.
-The plain sign-off run passed every check it finished, and the ``--release`` run, started beside
-it on the same layout, had passed every check it reached when the records were written.
+Release 1.0 is not reached. The plain sign-off run ended ``SIGNOFF PASS``, the scan flush and
+the hand-off views passed, and the own checks passed every item but one: the clock distribution
+leaves 7.5 um of wire below M6 farther than 2 um from its pins, on 10 nets, against 111.8 um on
+21 nets in the first attempt. That row stays in the pending list, so ``make signoff`` exits with
+an error and the ``--release`` run cannot pass.
 
 Layout
 ======
-
-The routed layout is the same as the third clean rebuild's. The detailed router reported the
-same violation counts after each iteration (29,430 after the first, none after the eighth), the
-ECO stage made the same 7 threshold-voltage swaps and read the same figures (setup +24.4 ps at
-``u_chirp_pre/line_incr[33]``, hold 5.27 ps at FF), and the seven hand-off views committed from
-the third rebuild were rebuilt equal. The layout picture (``runs/layout.png``) and the drop map
-(``runs/ir_vdd.png``) of that record stand for this one.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Time
-     - Third clean rebuild
+     - First attempt (``3b07eed``)
    * - synthesis
+     - kept (6.8 min in the first attempt)
      - 6.8 min
-     - 3.3 min
    * - floorplan
+     - kept
      - 2.7 min
-     - 1.2 min
    * - placement
+     - kept
      - 22.2 min
-     - 10.2 min
    * - clock tree
+     - kept
      - 21.9 min
-     - 9.1 min
-   * - global routing and repair
+   * - global routing, repair and the second route of the distribution nets
+     - 19.1 min
      - 20.4 min
-     - 7.0 min
-   * - detailed routing (8 iterations) and fill
+   * - detailed routing (7 iterations) and fill
+     - 138.8 min
      - 139.4 min
-     - 55.2 min
-   * - ECO stage
+   * - ECO stage (extraction, then 7 swaps, nothing to route)
+     - 4.1 min
      - 4.2 min
-     - 2.4 min
    * - finishing, GDS and final report
+     - 8.6 min
      - 9.8 min
-     - 4.7 min
-   * - flow in all
+   * - flow from a fresh clone, by the stage times above
+     - 3 h 44 min
      - 3 h 48 min
-     - 1 h 33 min
-   * - hand-off views
+   * - hand-off views (``make handoff-commit``)
+     - 15.3 min (beside the own checks and the scan flush)
      - 12.2 min
-     - 5.3 min
    * - ``make signoff``
+     - 85.2 min (with the ``--release`` run beside it)
      - over 73 min, not finished when recorded
-     - 39.1 min
 
-Peak memory was 38.7 GB in detailed routing at 8 threads. Every stage took 2.1 to 2.9 times as
-long as on the machine of the third rebuild, with the same thread counts and the same results.
-The machine reported a 2.0 GHz clock and was not otherwise examined.
+Times are the stage times of ``flow/stage.py``. Peak memory was 37.8 GB in detailed routing at 8
+threads (38.7 GB in the first attempt). The machine took 2.1 to 2.9 times as long for each stage
+as the machine of the third clean rebuild, with the same thread counts; it reported a 2.0 GHz
+clock and was not otherwise examined.
 
-Clock distribution by pin access
-================================
+Global routing found no overflow. The second route of the distribution nets (246 nets, 10,188
+um) took 30 s, and the stage's log reads::
 
-The own check used to ask 90% of all distribution wire on M6 and M7, and read 88.8% (8,124 of
-9,147 um). It now reads the routed DEF by net class and splits the wire below M6 into pin access,
-within 2 um of a pin of the same net, and wire elsewhere. The pin boxes come from the database.
+    clock distribution: 246 nets, 62 guides below M6 away from pins on 15 nets before routing them again
+    clock distribution: 0 guides below M6 away from pins on 0 nets after routing them again
+
+Detailed routing read 29,101 violations after the first iteration, then 2,683, 1,439, 35, 4
+and 4, and none after the seventh (the first attempt: 29,430, then 2,740, 1,457, 47, 5, 1, 1
+and none after the eighth). The ECO stage read setup +24.3 ps at ``u_chirp_out/line_incr[39]``
+and, after 7 threshold-voltage swaps, hold 5.39 ps at FF at
+``u_fft/u_line2/g_entry[30].im_q[16]``; nothing was left to route. The placement is the first
+attempt's, so the layout picture (``runs/layout.png``, redrawn from this database) is unchanged.
+
+Clock distribution
+==================
+
+The cause, found at global routing
+----------------------------------
+
+In the first attempt, 111.8 um of distribution wire below M6 lay farther than 2 um from any pin
+of its net, on 21 branch nets (26.4 um on ``core_clk_branch110_net``). The global route guides
+of that layout already held such runs: 62 guides below M6 whose centre lies more than 2 um from
+every pin of the net, on 15 branch nets, all on M4 and M5. Three trials on the databases of the
+first attempt, each with the stage's own settings unless named:
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
-     - Nets
-     - Pins
-     - M6 and M7
-     - Below M6, pin access
-     - Below M6, elsewhere
-   * - root
-     - 1
-     - 16
-     - 8 um
-     - 14.7 um
-     - 0.0 um
-   * - lines
-     - 39
-     - 78
-     - 3,452 um
-     - 25.1 um
-     - 0.1 um
-   * - regions (with their delay nets)
-     - 87
-     - 278
-     - 1,618 um
-     - 99.7 um
-     - 1.5 um
-   * - branches
-     - 119
-     - 1,020
-     - 3,045 um
-     - 771.8 um
-     - 110.2 um
+   * - Trial
+     - Guides below M6 away from pins
+   * - the first attempt's global route database, as written
+     - 62 on 15 branch nets
+   * - same database, only the 246 distribution nets routed again, signal layers M2 to M7,
+       clock layers M6 and M7
+     - 62 on 14 branch nets
+   * - same database, only the distribution nets routed again, signal and clock layers M6 and M7
+     - none
+   * - the clock tree database, all nets routed, signal layers M2 to M5, clock layers M6 and M7
+       (without the stage's pin access, for the class of the nets only)
+     - none on branch nets
 
-Of the 1,023 um below M6, 911 um lies within 2 um of a pin, which is the via stack and the
-short jogs on M2 to M5 from an M1 pin to the first free M6 track. The median net carries 0.40 um
-a pin and the 95th percentile 1.69 um. The rest is not pin access. With the reach widened the
-wire elsewhere falls to 44.6 um on 13 nets at 3 um, 9.5 um on 3 nets at 5 um and none at 8 um,
-so it lies in runs of a few um between pins that stand close together:
+So the router keeps these nets to M6 and M7 when they are the only layers it has, and takes
+some of them to M4 and M5 when the signal layers include those, even with no other net routed.
+The 15 nets drive clock-gate clones or pad buffers, as the other branch nets do. Which of
+the router's rules decides this was not found; its source is not at hand. The fix does not
+depend on it: once the stage's repairs are done, the flow routes the 246 distribution nets again
+with M6 and M7 as their only layers (``flow/global_route_post.tcl``), writes the guides again,
+and stops if any guide below M6 is still away from a pin. Only these nets are routed in that
+step, so the router sees the layers' blockages but not the other nets' guides; M6 and M7 carry
+about 10% and 1% of their resources at that point.
+
+The routed result
+-----------------
+
+``make own-checks`` on ``6_final.odb`` and ``6_final.def``::
+
+    PASS  55 of 55 root, line and region nets carry trunk_rule []
+          root: 1 nets, 16 pins, M6 and M7 10 um, below M6 12.4 um of pin access and 0.0 um elsewhere (M2 10, M3 1, M4 1, M5 1, M6 10 um)
+          line: 39 nets, 78 pins, M6 and M7 3393 um, below M6 24.5 um of pin access and 0.1 um elsewhere (M2 1, M3 7, M4 10, M5 7, M6 1699, M7 1694 um)
+          region: 87 nets, 278 pins, M6 and M7 1608 um, below M6 111.5 um of pin access and 1.0 um elsewhere (M2 27, M3 44, M4 22, M5 19, M6 778, M7 830 um)
+          branch: 119 nets, 1020 pins, M6 and M7 3401 um, below M6 500.3 um of pin access and 6.4 um elsewhere (M2 48, M3 212, M4 147, M5 100, M6 1817, M7 1584 um)
+          all distribution wire on M6 and M7: 8412 of 9068 um (92.8%, for information)
+    FAIL  clock distribution wire below M6 farther than 2 um from a pin of its net 7.5 um on 10 nets ['core_clk_branch46_net 3.3', 'core_clk_branch21_net 1.4', 'core_clk_branch6_net 0.9'] (none)
+    PASS  clock distribution pin access below M6 at most 1.54 um a pin on core_clk_branch49_net, 0 nets over 2 um a pin []
+
+Against the first attempt, the wire away from pins fell from 111.8 um on 21 nets to 7.5 um on 10,
+the branch wire below M6 from 882 to 507 um, the largest access a pin from 5.37 to 1.54 um, and
+the share of all distribution wire on M6 and M7 rose from 88.8% to 92.8%. The 7.5 um left are
+the detailed router's: segments read from the routed DEF against the pins in the database,
 
 .. code-block:: text
 
-    FAIL  clock distribution wire below M6 farther than 2 um from a pin of its net 111.8 um on 21 nets ['core_clk_branch110_net 26.4', 'core_clk_branch61_net 15.1', 'core_clk_branch75_net 13.2'] (none)
-    FAIL  clock distribution pin access below M6 at most 5.37 um a pin on core_clk_branch110_net, 13 nets over 2 um a pin ['core_clk_branch110_net', 'core_clk_branch86_net', 'core_clk_branch61_net']
+    core_clk_branch46_net  M5  x = 86.03, y = 155.66 to 158.99 um        3.33 um, all away from pins
+    core_clk_branch21_net  M4  y = 78.11, x = 63.62 to 66.73 um          3.11 um, 1.11 um away
+    core_clk_branch6_net   M4  y = 73.26, x = 45.41 to 50.32 um          4.91 um, 0.91 um away
+    core_clk_region1_net   M4  y = 41.77, x = 72.49 to 75.80 um          3.31 um, 0.72 um away
+    core_clk_branch86_net  M3  x = 176.66, y = 137.39 to 140.65 um       3.26 um, 0.46 um away
 
-``core_clk_branch110_net`` joins six clock-gate clones of the output multiplier and two pad
-buffers of banks 6 and 7 in the band between the bank rows. Its routing runs 10.4 um on M4 at
-y = 100.3 um and 12 um on M4 at y = 91.7 um between its pins, with M5 drops of up to 7.2 um. The
-global router had already put it there: the route guides of the net hold an M4 guide from
-x = 268.5 to 279.3 um and an M5 guide of 6.3 um, although ``set_routing_layers -clock M6-M7`` is
-given and the router found 1,209 clock nets. So the cause lies at global routing, not in the
-detailed router's pin access. Which rule of the global router takes these nets off M6 and M7
-(a layer range that it applies only to some clock nets, or overflow repair in the extra
-iterations) was not found in this session.
+and jogs of 0.1 to 0.3 um on M5 on five more nets. The global guides of these nets hold nothing
+below M6 away from their pins, so these are detours of the detailed router. The rule stays as
+the plan states it ("Scarp-FPE design plan", section "Clocks"), the miss stays in the pending
+list with its figure, and release 1.0 is not reached on it.
 
-The check now measures the plan's rule ("Scarp-FPE design plan", section "Clocks"): wire below
-M6 only within 2 um of a pin of its net, and at most 2 um of it for each pin. It was seen to fail
-on two altered DEF files (``make own-checks-broken``): one with a 10 um run on M4 added to the
-branch net with the longest M6 segment, one with a 10 um run on M5 added to a line. The 90% share
-of all wire is still printed for information. Insertion, skew and TT slew are measured as before.
+The altered DEF files of ``make own-checks-broken`` (a 10 um M4 run added to
+``core_clk_branch56_net``, a 10 um M5 run added to ``core_clk_line4_1``) each read 17.5 um on
+11 nets against the layout's 7.5 um on 10, and the line's case also failed the per-pin bound
+(5.29 um a pin).
 
-Hand-off
+Clock figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - First attempt
+   * - core insertion at SS (limit 350 ps)
+     - 319.2 ps
+     - 319.8 ps
+   * - core skew at SS (limit 80 ps)
+     - 71.6 ps
+     - 67.9 ps
+   * - stream insertion / skew at SS
+     - 271.8 / 37.5 ps
+     - 271.6 / 38.1 ps
+   * - core / stream slew at TT (limit 60 ps)
+     - 53.5 / 38.4 ps, no pin over
+     - 53.1 / 38.6 ps
+   * - core insertion / skew at TT
+     - 244.3 / 48.4 ps
+     - 247.0 / 46.7 ps
+   * - stream insertion / skew at TT
+     - 208.8 / 36.4 ps
+     - 208.9 / 37.0 ps
+   * - core insertion / skew at FF
+     - 207.2 / 38.5 ps
+     - 210.2 / 39.4 ps
+   * - stream insertion / skew at FF
+     - 173.6 / 36.2 ps
+     - 173.7 / 36.5 ps
+
+The core skew rose by 3.7 ps: the earliest late arrival is now 247.6 ps (251.9 ps before), at
+the same register, since its branch's wire moved to M6 and M7. SLVT stays at 20.5% of 101,808
+cells and utilization at 55.0%.
+
+Sign-off
 ========
 
-``make handoff`` built the ten text views and checked them (``handoff_check: PASS``), and
-sign-off's ``rebuilt`` found all ten equal to the committed ones. The new checks on this layout:
+``make signoff SIGNOFF_FLAGS=--record`` at ``e95ab67`` (``-j 8``) ended::
+
+    SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record
+
+with ``faults`` at 15 of 15 items after 1,201 s and ``drc`` after 3,646 s. ``make signoff`` itself
+exits with an error, because the own checks fail the clock distribution's rule. The recorded
+figures in ``runs/signoff.csv`` moved only in the layout's figures: setup slack 24.259 ps (from
+24.383), hold slack 5.202 ps (from 4.701), power 173.499 mW (from 173.492) and wire length
+693,944 um (from 694,011).
+
+Timing in sign-off (extracted, 5% OCV), worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +24.3 ps
+     - +15.5 ps
+   * - func, TT
+     - +195.3 ps
+     - +9.4 ps
+   * - func, FF
+     - +250.8 ps
+     - +5.2 ps
+   * - shift, SS
+     - +783.0 ps
+     - +15.5 ps
+   * - shift, TT
+     - +854.1 ps
+     - +9.4 ps
+   * - shift, FF
+     - +895.6 ps
+     - +5.2 ps
+
+The worst setup path runs from ``u_seq/u_drain/setup_count[0]`` to ``u_chirp_out/line_incr[39]``
+(SS). The worst hold path at every corner is the input port path from ``scan_in[3]`` to
+``u_parser/receive_sample[37]``; at FF it has 5.2 ps, which meets the plan's 5 ps aim for the top
+(4.7 ps from ``scan_in[2]`` in the first attempt's layout).
+
+Other figures: power 173.5 mW on the workload (macros 126.7 mW, clock 8.5 mW); static drop
+6.5 mV (0.925%) on VDD and 0.90% on VSS, worst at the FFT delay-line register file (map
+``ir_vdd.png``, redrawn from this run by ``flow/ir_map.py``); ``drc`` 0 markers in its judged rules
+on 146 of 726 windows, with 82,573 markers in 18 rules that stock blocks break too; ``lvs``,
+``routing`` (0 of 104,328 signal nets open, 0 shorts, 693,944 um of wire), ``rtl``, ``equiv`` and
+``gatesim`` (24 of 24) pass; ``rebuilt`` finds the 10 committed views equal to the ones built;
+the bench gives 66,338 cycles a frame, a latency of 83,143 cycles and 64.5 dB on the workload;
+coverage 99.1% of lines and 98.6% of branches; mutants 100% and 95% of control (the one
+survivor as before).
+
+The ``--release`` run (``-j 4``, beside the plain run) had passed every check it had reached when
+this record was written: lock, rebuilt, size, placement, structure, design, grid, equiv,
+crossings, lvs, electrical, parasitics, slack, corners, power, exceptions, constrained, clocks,
+sdc, coverage, bench, ir, rtl, routing, macros and gatesim, with frozen and antenna N/A, and
+mutants, drc and faults still running. It cannot end in a pass while the clock distribution's
+row stands in the pending list, and its verdict was not read.
+
+Own checks, scan flush and views
+================================
+
+The own checks pass every item but the clock distribution's pin-access rule (above). The scan
+flush of ``6_final.v`` passed (``SCAN PASS``, 18 chains of 928 or 929, 196 and 463 flops) and
+rejected its copy with a stuck scan output. ``make handoff`` built and checked the views
+(``handoff_check: PASS``):
 
 .. code-block:: text
 
     readback: 101829 cells, 104346 nets, 27 drivers without parasitics, 27 of them driving no load
     readback: PASS
-    pass  u_fpe_a, exception 2 (set_max_delay), pins: 35 written, 35 named, 35 found
-    pass  u_fpe_b: 33 targets timed as checks before and bounded by max delay without hold after, 0 otherwise, 2 without a path
-    scan chains: 18 chains, 15516 flops, lengths 929 929 928 929 928 929 928 929 929 928 929 928 929 928 929 928 196 463
-    FAIL  u_fpe_a, exception 1 (set_max_delay), pins: 2 written, 2 named, 1 found      (altered copy)
-    FAIL chain 2 stops at u_mul_out/input_shift[4]$_DFF_P_, whose QN reaches no scan input or scan output      (SI tied low)
+    readback: driver without parasitics u_sync_stream_rst.q$_DFF_P_/QN      (SPEF copy with one net renamed)
+    readback: FAIL                                                           (SPEF copy with one net renamed)
 
-Every exception of both modes found all its pins in both instances of the two-instance top, and
-in the functional mode all 37 bound targets changed from a setup check with a hold path to a
-bounded path without one. In the shift mode two synchronizer first stages have no path once the
-case values apply, and are listed without being judged. The altered exception file and the
-netlist with one SI tied low were refused, as they must be.
+The read-back was seen to fail on a bad input for the first time: a copy of ``fpe_slow.spef``
+with its first loaded net renamed (``tests/handoff/break_spef.py``) gave the reader's warning
+that the net is not found and a driver of a loaded net without parasitics, and was refused.
+The exceptions of both modes read back into the two-instance top with every list finding all
+its pins, and the altered copy and the netlist with one SI tied low were refused, as in the
+first attempt. LEF, interface SDC and exception files came out equal to the committed ones; the
+four timing models changed with the new clock wiring, and the scan chain description with the
+ECO stage's cell flavours (two flops of chain 0 listed in their new flavour), and both were
+committed at ``e95ab67``.
 
-The layer check's altered DEF files (``make own-checks-broken``) each added 10 um of wire away
-from the pins (on M4 to ``core_clk_branch104_net``, on M5 to ``core_clk_line4_1``), and the check
-read 121.8 um on 22 nets against 111.8 um on 21. Because the layout itself fails the check, this
-shows the added wire counted, not a pass turned into a failure. In ``make signoff`` this part did
-not run, because its recipe stopped at the failing own checks; it was run by hand on the same
-files, and the recipe now runs it in every case.
+Port slack
+----------
 
-Sign-off
-========
+The functional mode's port slack by the flow's extraction (``make port-report``):
 
-Both runs were read from their logs while they ran. The plain run (``make signoff
-SIGNOFF_FLAGS=--record``, 8 cores) had passed these checks, with the times at which each ended:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 894.4 ps
+     - 18.8 ps
+     - 135.4 ps
+     - 133.6 ps
+   * - TT
+     - 924.0 ps
+     - 14.2 ps
+     - 228.6 ps
+     - 84.1 ps
+   * - FF
+     - 939.8 ps
+     - 11.4 ps
+     - 281.5 ps
+     - 54.5 ps
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      10 of 10 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 191 s
-    PASS  crossings    7 of 7 items passed, 260 s
-    PASS  equiv        6 of 6 items passed, 320 s
-    PASS  lvs          7 of 7 items passed, 559 s
-    PASS  slack        39 of 39 items passed, 848 s
-    PASS  clocks       16 of 16 items passed, 1559 s
-    PASS  power        4 of 4 items passed, 1637 s
-    PASS  ir           2 of 2 items passed, 2394 s
-    PASS  routing      6 of 6 items passed, 2841 s
-    PASS  rtl          6 of 6 items passed, 3061 s
-    PASS  gatesim      24 of 24 items passed, 3211 s
-    PASS  mutants      2 of 2 items passed, 3747 s
-    PASS  drc          3 of 3 items passed, 3887 s
-    PASS  goals        4 of 4 items passed, 0 s
+The worst input hold path at every corner runs from ``scan_in[3]`` to
+``u_parser/receive_sample[37]`` (SI), the worst output setup path ends at ``scan_out[7]`` and
+the worst output hold path at ``flag_done``.
 
-with size, structure, placement, design, grid, coverage, electrical, parasitics, corners,
-macros, exceptions, constrained and sdc also passing, ``frozen``, ``antenna`` and ``levels``
-N/A, and ``faults`` and ``record`` still running. Its verdict, and with it ``runs/signoff.csv``,
-were not read, so ``runs/signoff.csv`` is still that of the third clean rebuild. The
-``--release`` run (4 cores) had passed lock, rebuilt, size, structure, placement, design, grid,
-crossings, coverage, equiv, lvs, macros, power, bench, electrical, parasitics, slack, corners,
-constrained, clocks, sdc, rtl, routing and ir, with drc, gatesim, mutants and faults still
-running. Its verdict was not read either. With the clock distribution's row in the pending
-list it cannot pass, since nothing may be open in a release run.
+First attempt
+=============
 
-The own checks read the same clock figures as the third clean rebuild (core insertion 319.8 ps,
-skew 67.9 ps, stream skew 38.1 ps, TT slew 53.1 and 38.6 ps, SLVT 20.5%) and fail only the two
-lines of the clock distribution's rule above. The scan flush passed and rejected its broken
-copy.
+The first attempt (flow at ``3b07eed``, ``make signoff`` at ``7a0bc62``) gave the same layout
+as the third clean rebuild: the same violation counts after each routing iteration, the same 7
+ECO swaps, and the seven views of the third rebuild rebuilt equal. Its plain sign-off run had
+passed every check it finished (lock, rebuilt, bench, crossings, equiv, lvs, slack, clocks,
+power, ir, routing, rtl, gatesim, mutants, drc, goals and the others), with ``faults`` and
+``record`` still running when the records had to be written; its ``--release`` run had passed
+every check it reached. Neither verdict was read. Its own checks failed only the clock
+distribution's rule (111.8 um on 21 nets away from pins, 5.37 um a pin at most, 13 nets over 2
+um a pin), which led to the second route of the distribution nets above. Of the 1,023 um below
+M6 in that layout, 911 um lay within 2 um of a pin.
 
 Not run or not judged
 =====================
 
-- The third attempt at the clock distribution (global routing of the 21 branch nets) was not
-  made: on this machine a route from global routing takes about 2 h 40 min, and the cause was
-  found 3 h 40 min into the session.
-- The read-back of the netlist and the SPEF has not been seen to fail on a bad input.
+- The layout was not built a second time from an empty build folder after the global route
+  stage changed: synthesis through the clock tree are the fresh clone's stages, kept by their
+  content stamps.
+- The 7.5 um of detours left below M6 were not repaired: a repair would route the ten nets again
+  on the routed database, and that was not attempted.

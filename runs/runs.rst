@@ -105,7 +105,7 @@ Runs
      - 0 after detailed routing; 0 judged markers in sign-off's DRC
      - 14,642
      - "Third clean rebuild"
-   * - ``base`` release 1.0 run
+   * - ``base`` release 1.0, first attempt
      - ``3b07eed`` (flow), ``7a0bc62`` (``make signoff`` and ``--release``)
      - GDS, whole sign-off (verdicts not read; every finished check passed)
      - +24.4 (ECO stage's reading, SS)
@@ -113,6 +113,16 @@ Runs
      - +5.27 (ECO stage's reading, FF)
      - 0
      - 0 after detailed routing; ``drc`` passes
+     - 14,642
+     - "Release 1.0"
+   * - ``base`` release 1.0 run
+     - ``9b0aee1`` (flow from global routing), ``e95ab67`` (``make signoff`` and ``--release``)
+     - GDS, whole sign-off: ``SIGNOFF PASS``; own checks fail the clock distribution's pin-access rule by 7.5 um
+     - +24.3 (sign-off, SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 after detailed routing; 0 judged markers in sign-off's DRC
      - 14,642
      - "Release 1.0"
 

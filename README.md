@@ -9,7 +9,7 @@ field over a second stream with a block exponent. The four line passes run throu
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed block of run "Third clean rebuild" (north up, 328.86 x 219.24 um). Dark
+The picture shows the routed block of run record "Release 1.0" (north up, 328.86 x 219.24 um). Dark
 grey: the sixteen banks (two rows) and the five register files (input FIFO and FFT delay line at
 the west edge, output FIFO at the southeast corner), with their clock pins in red. Orange: FFT;
 blue: bank array and pair write queue; teal: address generation; brown: block scaling; magenta:
@@ -27,68 +27,78 @@ Run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, third clean rebuild, `6c2a20a` |
-| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, third clean rebuild, `6c2a20a` |
-| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, third clean rebuild, `6c2a20a`; `model/snr_table.py`, `d1cc8a5` |
-| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, third clean rebuild, `6c2a20a` |
-| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, third clean rebuild, `6c2a20a` |
-| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, third clean rebuild, `6c2a20a` |
+| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `e95ab67` |
+| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `e95ab67` |
+| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, release 1.0 run, `e95ab67`; `model/snr_table.py`, `d1cc8a5` |
+| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `e95ab67` |
+| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `e95ab67` |
+| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `e95ab67` |
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
 | FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
-| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +24.4 ps (func, SS); +198.3 ps at TT, +253.0 ps at FF; shift mode +784.3 ps at SS | `signoff run`, third clean rebuild, `6c2a20a` |
-| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +12.1 ps (SS), +10.4 ps (TT), +4.7 ps (FF) in both modes; the FF figure is the input port path from `scan_in[2]`, and every register and macro path at FF has 5.4 ps or more | `signoff run`, third clean rebuild, `6c2a20a` |
-| core insertion delay at SS | 350 ps | 319.8 ps (433.0 ps on the first pass) | `make own-checks`, third clean rebuild, `6c2a20a` |
-| core skew at SS | 80 ps | 67.9 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
-| stream skew at SS | 80 ps | 38.1 ps | `make own-checks`, third clean rebuild, `6c2a20a` |
-| clock slew at register pins, TT | 60 ps | 53.1 ps (core), 38.6 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, third clean rebuild, `6c2a20a` |
-| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed: 111.8 um below M6 away from pins on 21 branch nets, 5.37 um a pin at most (911 of 1,023 um below M6 is pin access; 88.8% of all distribution wire on M6 and M7) | `make own-checks`, release 1.0 run, `7a0bc62` |
-| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, third clean rebuild, `6c2a20a` |
-| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), third clean rebuild, `6c2a20a` |
-| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | third clean rebuild, `6c2a20a` |
-| static IR drop | 3% per rail | 0.93% VDD, 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), third clean rebuild, `6c2a20a` |
-| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), third clean rebuild, `6c2a20a` |
-| routing | no open, short or violation | clean after 8 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 694,011 um of wire | `signoff run`, third clean rebuild, `6c2a20a` |
-| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,208 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, third clean rebuild, `6c2a20a` |
-| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, third clean rebuild, `6c2a20a` |
-| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, third clean rebuild, `6c2a20a` |
-| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, third clean rebuild, `6c2a20a` |
-| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), third clean rebuild, `6c2a20a` |
-| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `7a0bc62` |
+| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +24.3 ps (func, SS, into `u_chirp_out/line_incr[39]`); +195.3 ps at TT, +250.8 ps at FF; shift mode +783.0 ps at SS | `signoff run`, release 1.0 run, `e95ab67` |
+| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +15.5 ps (SS), +9.4 ps (TT), +5.2 ps (FF) in both modes; the worst path at every corner is the input port path from `scan_in[3]` into `u_parser/receive_sample[37]` (4.7 ps at FF from `scan_in[2]` in the first attempt) | `signoff run`, release 1.0 run, `e95ab67` |
+| core insertion delay at SS | 350 ps | 319.2 ps (433.0 ps on the first pass) | `make own-checks`, release 1.0 run, `e95ab67` |
+| core skew at SS | 80 ps | 71.6 ps | `make own-checks`, release 1.0 run, `e95ab67` |
+| stream skew at SS | 80 ps | 37.5 ps | `make own-checks`, release 1.0 run, `e95ab67` |
+| clock slew at register pins, TT | 60 ps | 53.5 ps (core), 38.4 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, release 1.0 run, `e95ab67` |
+| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed by 7.5 um below M6 away from pins on 10 nets (3.3 um at most, detours of the detailed router); 1.54 um a pin at most; 649 of 656 um below M6 is pin access; 92.8% of all distribution wire on M6 and M7 (first attempt: 111.8 um on 21 nets, 88.8%) | `make own-checks`, release 1.0 run, `e95ab67` |
+| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, release 1.0 run, `e95ab67` |
+| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), release 1.0 run, `e95ab67` |
+| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | release 1.0 run, `e95ab67` |
+| static IR drop | 3% per rail | 0.93% VDD (6.5 mV), 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), release 1.0 run, `e95ab67` |
+| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), release 1.0 run, `e95ab67` |
+| routing | no open, short or violation | clean after 7 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 693,944 um of wire | `signoff run`, release 1.0 run, `e95ab67` |
+| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,573 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, release 1.0 run, `e95ab67` |
+| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, release 1.0 run, `e95ab67` |
+| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, release 1.0 run, `e95ab67` |
+| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, release 1.0 run, `e95ab67` |
+| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), release 1.0 run, `e95ab67` |
+| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back, and a SPEF copy with a renamed net is refused; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `e95ab67` |
 
 ## Status
 
-Release 1.0 is not reached, and the block is not signed off as a release. `make signoff` from a
-fresh clone with an empty build folder and the locked limits beside it (run record "Release
-1.0", flow at `3b07eed`, sign-off at `7a0bc62`) had passed every sign-off check it finished when this was written (its `faults` and `record` still running, so its verdict was not read), and the scan flush and
-the hand-off views pass, but the own checks fail on the clock distribution, so `make signoff`
-exits with an error. The `--release` run on the same layout had passed every check it reached, and its verdict was not read either; it cannot pass while the pending row stands. The layout is the same as the third clean rebuild's. The
-flow took 3 h 48 min on this machine (1 h 33 min on the machine of the third rebuild, with the
-same thread counts and results), and detailed routing peaks at 38.7 GB at 8 threads.
+Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS`), but one item is
+open: the clock distribution misses the plan's pin-access rule by 7.5 um of wire on 10 nets.
+`make signoff` at `e95ab67` ended `SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`, the scan flush and the hand-off views
+passed, and the own checks passed every item but that rule, so `make signoff` exits with an
+error. `signoff run signoff/fpe.toml --release` on the same layout cannot pass while the rule's
+row stands in the pending list; the `--release` run beside it had passed every check it had reached
+(26 of them, `lock` and `rebuilt` included) with `mutants`, `drc` and `faults` still running when
+this was written (run record "Release 1.0").
 
-The clock tree meets its targets on the routed layout (core insertion 319.8 ps from 433.0 ps on
-the first pass, skew 67.9 ps, TT clock slew 53.1 ps), the register-file grid holds the drop
-under 1%, the rtl check passes on the final netlist, and setup and hold are met in both modes
-at every corner. The ECO stage reads its parasitics for each corner, as sign-off times them,
-and brought every register and macro hold path at FF to 5.4 ps or more by seven
-threshold-voltage swaps (run record "ECO stage").
+The layout of record is that of run record "Release 1.0": a fresh clone with an empty build
+folder and the locked limits beside it built the flow, and after the global route stage was
+changed `make flow` ran again from global routing, the earlier stages kept by their content
+stamps; `make signoff` then ran at `e95ab67`. The flow took 3 h 44 min on this machine by its
+stage times (1 h 33 min on the machine of the third rebuild, with the same thread counts), and
+detailed routing peaks at 37.8 GB at 8 threads.
 
-What is open stands in `signoff/pending` and below:
+The clock tree meets its targets on the routed layout (core insertion 319.2 ps from 433.0 ps on
+the first pass, skew 71.6 ps, TT clock slew 53.5 ps), the register-file grid holds the drop
+under 1%, and setup and hold are met in both modes at every corner. The ECO stage reads its
+parasitics for each corner, as sign-off times them, and brought every hold path at FF to 5.39 ps
+or more by its own reading with seven threshold-voltage swaps (run records "ECO stage" and
+"Release 1.0").
 
-- The clock distribution runs on M6 and M7 apart from the access to its M1 pins, and the own
-  check now measures that rule ("Scarp-FPE design plan", section "Clocks"): wire below M6 only
-  within 2 um of a pin of its net, and at most 2 um of it a pin. It replaces the earlier 90% share
-  of all distribution wire on M6 and M7, which counted the access to about 1,400 pins and read
-  88.8% (8,124 of 9,147 um). The layout misses the rule: 911 of the 1,023 um below M6 is pin
-  access, but 111.8 um on 21 branch nets runs on M4 and M5 between pins that stand close together
-  (26.4 um on `core_clk_branch110_net`, whose global route guides already lie on M4), and 13 nets
-  exceed 2 um a pin (5.37 um at most). The cause lies at global routing. A third attempt, which
-  must keep these nets on M6 and M7 in the global router, was not made (run record "Release
-  1.0").
+What is open stands in `signoff/pending` (the first point below); the other two points are a
+narrow margin and a branch of the flow not yet proven in sign-off:
+
+- The clock distribution runs on M6 and M7 apart from the access to its M1 pins ("Scarp-FPE
+  design plan", section "Clocks"): wire below M6 only within 2 um of a pin of its net, and at
+  most 2 um of it a pin. This rule replaced a 90% share of all distribution wire on M6 and M7,
+  which counted the access to about 1,400 pins. The global router had left 15 branch nets with M4
+  and M5 runs between their pins (111.8 um away from pins on 21 nets in the first attempt); the
+  flow now routes the distribution nets again on M6 and M7 alone after the global route stage's
+  repairs. On the layout of record 649 of the 656 um below M6 is pin access, no net carries more
+  than 1.54 um a pin, and 92.8% of all distribution wire is on M6 and M7, but 7.5 um on 10 nets
+  lies farther than 2 um from a pin (3.3 um of M5 on `core_clk_branch46_net`, 1.4 um or less on
+  each other net): detours of the detailed router, which the global guides do not hold. They were
+  not repaired (run record "Release 1.0").
 - Hold at FF for flat timing at a top is aimed at 5 ps, an allowance that the plan keeps for the
-  top ("Scarp-FPE design plan", section "Clocks"). Sign-off reads 4.7 ps on one input port path,
-  from `scan_in[2]`, whose figure depends on the port budget: the ECO stage, referencing the
-  input delay as the flow's constraints do, read 5.27 ps there, and the flow's port report 11.2
-  ps. At a top this path is timed from the top's own driver, not from the budget.
+  top ("Scarp-FPE design plan", section "Clocks"). It is met with 0.2 ps to spare: sign-off reads
+  5.2 ps at FF on the input port path from `scan_in[3]`, whose figure depends on the port budget
+  (4.7 ps from `scan_in[2]` in the first attempt's layout). At a top this path is timed from the
+  top's own driver, not from the budget.
 - The ECO stage's second branch (delay cells and incremental routing) does not run in the
   flow, since the swaps sufficed; a trial with a 6 ps target ran it through (9 delay cells, 18
   nets routed again, 43 min, 41.4 GB at 8 threads), but that layout was not signed off (run
@@ -133,13 +143,12 @@ Known limits and weaknesses:
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
-- The read-back of the netlist and the SPEF has not yet been seen to fail on a bad input.
 - The regions of the core tree are balanced on the tree stage's M5 estimate, which pads the near
   regions; region 1 carries nine delay buffers (130 ps), and the slowest core path runs through
   it (run record "Clock tree from the corner").
 - The flow and sign-off reference the input and output budgets to different register clock
-  pins, so the flow's port slack differs from sign-off's by several picoseconds (11.2 against
-  4.7 ps of input hold at FF on one path).
+  pins, so the flow's port slack differs from sign-off's by several picoseconds (11.4 against
+  5.2 ps of input hold at FF on one path, run record "Release 1.0").
 - The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
@@ -160,7 +169,7 @@ Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the machine's sig
 | `make signoff` | the flow to GDS, then side by side `signoff run` on the whole design, the own checks, the scan flush and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | clock insertion, skew and slew at SS, TT and FF with the path by segment, the routed rule and layers of the clock distribution, SLVT share, utilization, the ECO stage and the withdrawn macro; `make own-checks-broken` shows the layer check failing on a DEF with a branch net run on M4 and one with a line partly on M5 |
 | `make scan-flush` | shifts every scan chain of the final netlist in Icarus |
-| `make handoff` | builds and checks the hand-off views in `build/handoff`: `fpe.gds`, `fpe.lef`, `fpe.v`, `fpe_pg.v`, `fpe_slow.lib`, `fpe_typical.lib`, `fpe_fast.lib`, `fpe_shift_slow.lib`, `fpe_slow.spef`, `fpe_typical.spef`, `fpe_fast.spef`, `fpe_func.sdc`, `fpe_shift.sdc`, `fpe_func_exceptions.sdc`, `fpe_shift_exceptions.sdc`, `fpe_scan_chains.txt`; reads the netlist and SPEF back, reads the exceptions into a top of two instances, and shows the exception and scan chain checks failing on altered copies |
+| `make handoff` | builds and checks the hand-off views in `build/handoff`: `fpe.gds`, `fpe.lef`, `fpe.v`, `fpe_pg.v`, `fpe_slow.lib`, `fpe_typical.lib`, `fpe_fast.lib`, `fpe_shift_slow.lib`, `fpe_slow.spef`, `fpe_typical.spef`, `fpe_fast.spef`, `fpe_func.sdc`, `fpe_shift.sdc`, `fpe_func_exceptions.sdc`, `fpe_shift_exceptions.sdc`, `fpe_scan_chains.txt`; reads the netlist and SPEF back, reads the exceptions into a top of two instances, and shows the read-back, the exception check and the scan chain generator failing on altered copies |
 | `make handoff-commit` | copies the text views into `views/`, where sign-off compares them with the ones it rebuilds |
 | `make memory-map`, `memory-map-check`, `memory-map-test` | regenerate `views/memory_map.csv` from the model, compare it with a fresh generation, and check the RTL's address generation against it |
 | `make units`, `gaps`, `xcheck` | the unit benches, the gap tests and the four-state check |
