@@ -151,6 +151,11 @@ Known limits and weaknesses:
   5.2 ps of input hold at FF on one path, run record "Release 1.0").
 - The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
+- The second global route of the clock distribution nets sees the layers' blockages but not the
+  other nets' guides, so its M6 and M7 usage is not weighed against theirs; the detailed router
+  resolved it on the layout of record, where 7.5 um of the distribution still detours below M6.
+- The rule of the global router that took 15 branch nets off M6 and M7 under the clock layer
+  range was not identified; the flow routes the distribution nets again in its place.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
   after the floorplan.
 
