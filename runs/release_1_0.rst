@@ -90,8 +90,9 @@ The cause, found at global routing
 In the first attempt, 111.8 um of distribution wire below M6 lay farther than 2 um from any pin
 of its net, on 21 branch nets (26.4 um on ``core_clk_branch110_net``). The global route guides
 of that layout already held such runs: 62 guides below M6 whose centre lies more than 2 um from
-every pin of the net, on 15 branch nets, all on M4 and M5. Three trials on the databases of the
-first attempt, each with the stage's own settings unless named:
+every pin of the net, on 15 branch nets, all on M4 and M5. That database and three trials of
+global routing on the first attempt's databases (OpenROAD sessions at 4 threads, outside the
+flow, each with the stage's own settings unless named) read:
 
 .. list-table::
    :header-rows: 1
