@@ -63,8 +63,8 @@ open: the clock distribution misses the plan's pin-access rule by 7.5 um of wire
 passed, and the own checks passed every item but that rule, so `make signoff` exits with an
 error. `signoff run signoff/fpe.toml --release` on the same layout cannot pass while the rule's
 row stands in the pending list; the `--release` run beside it had passed every check it had reached
-(26 of them, `lock` and `rebuilt` included) with `mutants`, `drc` and `faults` still running when
-this was written (run record "Release 1.0").
+(29 of them, `lock` and `rebuilt` included) with only `faults` still running when this was
+written; its verdict was not read (run record "Release 1.0").
 
 The layout of record is that of run record "Release 1.0": a fresh clone with an empty build
 folder and the locked limits beside it built the flow, and after the global route stage was
