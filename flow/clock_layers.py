@@ -2,6 +2,9 @@ import re
 
 DISTRIBUTION_NETS = re.compile(r"^core_clk_(root|line|region|branch)")
 DISTRIBUTION_LAYERS = {"M6", "M7"}
+# wire below M6 within this reach of a pin of its own net is pin access
+# ("Scarp-FPE design plan", section "Clocks")
+ACCESS_REACH_UM = 2.0
 ROUTE_TOKENS = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)")
 
 
@@ -125,3 +128,16 @@ def distribution_wire(text, pins, reach):
         rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", entry)
         per_net[name] = (len(boxes), below, elsewhere, rule.group(1) if rule else None)
     return figures, per_net
+
+
+# pin boxes in um of every clock distribution net of an odb block
+def distribution_pins(block):
+    scale = block.getDbUnitsPerMicron()
+    pins = {}
+    for net in block.getNets():
+        name = net.getName()
+        if not DISTRIBUTION_NETS.match(name):
+            continue
+        boxes = [terminal.getBBox() for terminal in list(net.getITerms()) + list(net.getBTerms())]
+        pins[name] = [(box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale) for box in boxes]
+    return pins

@@ -173,7 +173,33 @@ foreach path_end [hold_ends $target] {
   }
   lappend endpoints [list [$path_end pin] $iterm [ps [$path_end slack]]]
 }
-if {$setup >= 0 && [llength $endpoints] == 0} {
+
+# Clock distribution nets whose wire below M6 runs farther than the
+# pin-access reach from every pin of its net, as flow/eco_clock_nets.py
+# listed them on the routed database before this stage. The global route
+# stage keeps their guides on M6 and M7 apart from pin access; the detailed
+# router took some of them off their guides onto M4 and M5 (release 1.0: 7.5
+# um on 10 nets, 3.3 um of it an M5 run on one branch net). Their wires are
+# destroyed and routed again on the guides that the database still holds.
+set clock_list $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt
+if {![file readable $clock_list]} {
+  utl::error FLW 960 "the list of clock distribution nets to route again, $clock_list, was not written"
+}
+set clock_nets {}
+set stream [open $clock_list]
+foreach line [split [read $stream] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || [$block findNet [lindex $line 0]] eq "NULL"} {
+    utl::error FLW 961 "unparsed line in $clock_list: $line"
+  }
+  lappend clock_nets [lindex $line 0]
+}
+close $stream
+puts "eco: [llength $clock_nets] clock distribution nets with wire below M6 away from their pins: $clock_nets"
+
+if {$setup >= 0 && [llength $endpoints] == 0 && [llength $clock_nets] == 0} {
   puts "eco: nothing to route"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -186,11 +212,13 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[llength $endpoints] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
+if {[llength $endpoints]} {
+  global_route -start_incremental
+}
 
 set inserted 0
 foreach endpoint $endpoints {
@@ -205,11 +233,15 @@ foreach endpoint $endpoints {
   }
 }
 puts "eco: [llength $endpoints] hold endpoints under $target ps, $inserted delay cells"
-global_connect
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+if {$inserted} {
+  global_connect
+  detailed_placement
+}
+if {[llength $endpoints]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
@@ -233,8 +265,19 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+if {[llength $endpoints]} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+}
+# The clock distribution nets lose their wires only now, so that their
+# guides stay those of the global route stage.
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $clock_nets] clock distribution nets routed again on their guides"
 
 # An incremental route can stop on a pin without an access point on a net
 # that was not touched (DRT-1231). Such nets lose their wires as well, and
