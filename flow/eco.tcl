@@ -283,19 +283,36 @@ puts "eco: [llength $clock_nets] clock distribution nets routed again on their g
 # that was not touched (DRT-1231). Such nets lose their wires as well, and
 # the route runs again.
 proc route_once {} {
-  return [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0} message]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+  set ::route_log [utl::teeStringEnd]
+  return $failed
+}
+# The error names the pin only in the log, with its brackets escaped:
+#   [ERROR DRT-1231] Pin u_a/g\[1\].q$_DFF_P_/D does not have access point
+proc pins_without_access {text} {
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\[ [ \\] ]} $pin]
+  }
+  return $pins
 }
 for {set attempt 1} {[set failed [route_once]]} {incr attempt} {
   set released 0
-  foreach {- inst term} [regexp -all -inline {access point for (\S+)/([^/\s(]+)} $::errorInfo] {
-    set iterm [[$block findInst $inst] findITerm $term]
-    set net [$iterm getNet]
+  set pins [pins_without_access $::route_log]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 962 "eco: instance of $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr released
     }
   }
-  puts "eco: detailed routing stopped on attempt $attempt, $released more nets released"
+  puts "eco: detailed routing stopped on attempt $attempt at [llength $pins] pins without access points, $released more nets released"
   if {$released == 0 || $attempt == 3} {
     error "eco: detailed routing failed: [lindex [split $::errorInfo \n] 0]"
   }
