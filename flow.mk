@@ -62,27 +62,34 @@ route: grt
 	$(FLOW_STAGE) route grt $(FLOW_RESULTS)/5_3_fillcell.odb -- $(FLOW_LATE_INPUTS) -- \
 		$(FLOW_LATE_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# The last violations are repaired on the routed database, which the
-# finishing stage then reads as 5_route.odb.
-# If the repair cannot be routed, the routed database goes on unrepaired and
-# eco_failed.txt says so, which the own checks report as a failure, so that
-# sign-off still judges the layout.
 # the clock distribution nets with wire below M6 away from their pins, before
 # the repair (the ECO stage's input) and after it (for the log)
 ECO_CLOCK_NETS = openroad -python -exit -no_splash -no_init $(CURDIR)/flow/eco_clock_nets.py
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/fpe/$(FLOW_VARIANT)
+
+# The last violations are repaired on the routed database, which the
+# finishing stage then reads as 5_route.odb.
+# If the repair cannot be routed, the routed database goes on with the
+# threshold-voltage swaps alone (or unrepaired, if the stage failed before
+# them) and eco_failed.txt says so, which the own checks report as a failure, so that
+# sign-off still judges the layout.
 eco: route
 	$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_LATE_INPUTS) flow/eco_extract.tcl flow/eco.tcl \
 		flow/eco_clock_nets.py flow/clock_layers.py -- \
-		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt $(FLOW_RESULTS)/5_4_eco_clock_nets.txt; \
+		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt $(FLOW_RESULTS)/5_4_eco_clock_nets.txt $(FLOW_RESULTS)/5_4_eco_swapped.odb; \
 		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		&& $(ECO_CLOCK_NETS) --odb $(FLOW_RESULTS)/5_3_fillcell.odb --def $(FLOW_RESULTS)/5_4_eco_clock_nets.def \
 			--out $(FLOW_RESULTS)/5_4_eco_clock_nets.txt > $(FLOW_LOGS)/5_4_eco_clock_nets.log 2>&1 \
 		&& $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		&& $(ECO_CLOCK_NETS) --odb $(FLOW_RESULTS)/5_route.odb --def $(FLOW_RESULTS)/5_4_eco_clock_nets_after.def \
 			--out $(FLOW_RESULTS)/5_4_eco_clock_nets_after.txt > $(FLOW_LOGS)/5_4_eco_clock_nets_after.log 2>&1 \
-		|| { cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb \
-		&& echo "the ECO stage failed, see 5_4_eco.log; the routed database went on unrepaired" > $(FLOW_RESULTS)/eco_failed.txt; }'
+		|| if [ -f $(FLOW_RESULTS)/5_4_eco_swapped.odb ]; then \
+			cp $(FLOW_RESULTS)/5_4_eco_swapped.odb $(FLOW_RESULTS)/5_route.odb \
+			&& echo "the ECO stage failed in its routing, see 5_4_eco.log; the routed database went on with the threshold-voltage swaps alone" > $(FLOW_RESULTS)/eco_failed.txt; \
+		else \
+			cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb \
+			&& echo "the ECO stage failed, see 5_4_eco.log; the routed database went on unrepaired" > $(FLOW_RESULTS)/eco_failed.txt; \
+		fi'
 
 finish: eco
 	$(FLOW_STAGE) finish eco $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v -- \

@@ -208,6 +208,10 @@ if {$setup < 0} {
   utl::warn FLW 940 [format "setup misses by %.1f ps, which this stage does not repair" $setup]
 }
 
+# The database with the swaps alone, which the flow passes on if the
+# routing below fails (flow.mk), so that a failed route keeps the hold repair.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -288,21 +292,31 @@ proc route_once {} {
   set ::route_log [utl::teeStringEnd]
   return $failed
 }
-# The error names the pin only in the log, with its brackets escaped:
+# The error names the pin only in the log:
 #   [ERROR DRT-1231] Pin u_a/g\[1\].q$_DFF_P_/D does not have access point
+# The log gives the instance's name as the database keeps it (here with
+# escaped brackets); the name without escapes is tried as well.
 proc pins_without_access {text} {
   set pins {}
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins [string map {\\[ [ \\] ]} $pin]
+    lappend pins $pin
   }
   return $pins
+}
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+  }
+  return $inst
 }
 for {set attempt 1} {[set failed [route_once]]} {incr attempt} {
   set released 0
   set pins [pins_without_access $::route_log]
   foreach pin $pins {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [find_instance [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       utl::error FLW 962 "eco: instance of $pin not found"
     }
