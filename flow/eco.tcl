@@ -198,6 +198,17 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "eco: [llength $clock_nets] clock distribution nets with wire below M6 away from their pins: $clock_nets"
+# Routing them again is off: on the release layout the detailed router
+# walked the whole die in every iteration (about 39 min and 39 GB at 8
+# threads), read 150 and then 131 violations, stopped on DRT-1231 in its third
+# iteration, and after releasing that pin's net rose to 240 violations in its
+# first iteration, so the trial was stopped (run record "ECO stage"). The
+# nets stay listed above and in the own checks.
+set route_clock_nets 0
+if {!$route_clock_nets && [llength $clock_nets]} {
+  puts "eco: the clock distribution nets are not routed again (route_clock_nets is 0)"
+  set clock_nets {}
+}
 
 if {$setup >= 0 && [llength $endpoints] == 0 && [llength $clock_nets] == 0} {
   puts "eco: nothing to route"
