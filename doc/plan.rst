@@ -411,7 +411,8 @@ leaves no guide below M6 away from a pin. On the routed layout of run record "Re
 of the 656 um below M6 is pin access, 92.8% of all distribution wire is on M6 and M7, and no net
 carries more than 1.54 um a pin. The rule is still missed by 7.5 um on 10 nets, where the
 detailed router jogs past a pin's reach (3.3 um of M5 on one branch net, 1.4 um or less on each
-other net).
+other net). Routing these nets again in the ECO stage, on the guides of the global route, did
+not converge on that layout and is switched off; the ECO stage lists them.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

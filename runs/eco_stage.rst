@@ -148,3 +148,46 @@ times as long, so the arenas are not the cause. The incremental route of the ECO
 same amount, because it loads every routed wire. Routing and the ECO stage therefore never run
 beside sign-off or another routing job: ``make signoff`` runs them one after the other, and the
 sign-off parts side by side only after the flow has finished.
+
+Clock distribution nets routed again (trial, release 1.0)
+=========================================================
+
+The own checks hold the clock distribution to M6 and M7 apart from pin access ("Scarp-FPE design
+plan", section "Clocks"). On the release layout (run record "Release 1.0") the detailed router
+left 7.5 um below M6 away from pins on 10 nets, although the global route guides hold none. The
+stage was given a step for this (``5d20a93``, ``3210c9e``, ``c56b1ca``): ``flow/eco_clock_nets.py``
+lists the distribution nets with wire below M6 farther than 2 um from a pin of their own net, by
+the own checks' measure (``flow/clock_layers.py``), on the routed database before the stage and
+again on its result; the stage destroys those nets' wires after any incremental global route,
+so that their guides stay those of the global route stage, and runs detailed routing. On the
+release layout the list is the 10 nets of the own checks (7.5 um), in 12 s.
+
+Three runs on the release clone's routed database, at 8 threads:
+
+- A session outside the flow (the routed database, the 10 nets' wires destroyed): pin access
+  took 9 min 39 s, and the first iteration of detailed routing then walked every worker of the
+  die at the pace of the full route's first iteration (40% after 16.6 min, 34 GB). It was
+  stopped there, since the flow's stage ran the same work.
+- The stage at ``5d20a93`` stopped with DRT-1231 (``Pin u_fft/u_line2/g_entry\[13\].im_q\[9\]$_DFF_P_/D
+  does not have access point``, a pin of a net that was not touched) after 93 min in all. Its
+  retry released nothing, since the error that ``catch`` returns carries only the message ID,
+  and the stage passed on the routed database without its 7 swaps, with the failure note.
+  The stage now reads the pin from the router's log (``utl::teeStringBegin``), under the
+  database's own name with escaped brackets, and writes the database with the swaps alone
+  before any routing, which the flow passes on if the routing fails.
+- The stage at ``c56b1ca``: the first iteration read 150 violations (39.5 min), the second 131
+  (38.8 min, 39.3 GB at its peak), and the third stopped on the same DRT-1231. The net of that pin
+  was released and routing ran again: pin access 9.6 min, and its first iteration had risen to
+  240 violations at 60% after about 30 min. The run was stopped as not converging.
+
+So routing ten nets again on the routed database costs a whole-die iteration of about 39 min
+and 39 GB each time, and the router did not settle them: where the violations lay was not read
+(the DRC report is written only at the end). The step is switched off in ``flow/eco.tcl``
+(``route_clock_nets`` 0, ``36590f9``): the stage still lists the nets and otherwise does what it
+did for the layout of record. The DRT-1231 retry and the fallback with the swaps stay, and
+serve the delay-cell branch as well; neither has yet completed in a run.
+
+With the step off, the stage at ``36590f9`` ran again on the release clone's routed database in
+5.4 min: the same 7 swaps, setup +24.3 ps and hold 5.39 ps at FF by its own reading, the 10 nets
+listed (7.5 um), nothing to route and no failure note, as for the layout of record. Finishing and
+sign-off were not run again on it.

@@ -335,5 +335,8 @@ Not run or not judged
 - The layout was not built a second time from an empty build folder after the global route
   stage changed: synthesis through the clock tree are the fresh clone's stages, kept by their
   content stamps.
-- The 7.5 um of detours left below M6 were not repaired: a repair would route the ten nets again
-  on the routed database, and that was not attempted.
+- The 7.5 um of detours left below M6 were not repaired. A step of the ECO stage that routes the
+  ten nets again on the routed database was tried afterwards on this layout and did not converge
+  (150, then 131 violations in whole-die iterations of about 39 min, a DRT-1231 stop, 240 after
+  the restart); it is switched off, and the layout of record is unchanged (run record "ECO
+  stage", section "Clock distribution nets routed again").

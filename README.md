@@ -92,15 +92,23 @@ narrow margin and a branch of the flow not yet proven in sign-off:
   repairs. On the layout of record 649 of the 656 um below M6 is pin access, no net carries more
   than 1.54 um a pin, and 92.8% of all distribution wire is on M6 and M7, but 7.5 um on 10 nets
   lies farther than 2 um from a pin (3.3 um of M5 on `core_clk_branch46_net`, 1.4 um or less on
-  each other net): detours of the detailed router, which the global guides do not hold. They were
-  not repaired (run record "Release 1.0").
+  each other net): detours of the detailed router, which the global guides do not hold. A step
+  of the ECO stage that routes these ten nets again on the routed database was tried on this
+  layout and did not converge (150, then 131 violations in whole-die iterations of about 39 min
+  and 39 GB, a stop on a pin without an access point, 240 violations after the restart), so it is
+  switched off and the miss stands (run record "ECO stage", section "Clock distribution nets
+  routed again"). With the step off, the ECO stage at `36590f9` gives the layout of record's
+  figures again (7 swaps, hold 5.39 ps at FF by its reading); finishing and sign-off were not run
+  again on it.
 - Hold at FF for flat timing at a top is aimed at 5 ps, an allowance that the plan keeps for the
   top ("Scarp-FPE design plan", section "Clocks"). It is met with 0.2 ps to spare: sign-off reads
   5.2 ps at FF on the input port path from `scan_in[3]`, whose figure depends on the port budget
   (4.7 ps from `scan_in[2]` in the first attempt's layout). At a top this path is timed from the
   top's own driver, not from the budget.
 - The ECO stage's second branch (delay cells and incremental routing) does not run in the
-  flow, since the swaps sufficed; a trial with a 6 ps target ran it through (9 delay cells, 18
+  flow, since the swaps sufficed; its retry after a pin without an access point (DRT-1231) now
+  reads the pin from the router's log, and a failed routing passes on the database with the
+  swaps, but neither has completed in a run; a trial with a 6 ps target ran it through (9 delay cells, 18
   nets routed again, 43 min, 41.4 GB at 8 threads), but that layout was not signed off (run
   record "ECO stage").
 
