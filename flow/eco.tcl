@@ -198,13 +198,14 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "eco: [llength $clock_nets] clock distribution nets with wire below M6 away from their pins: $clock_nets"
-# Routing them again is off: on the release layout the detailed router
-# walked the whole die in every iteration (about 39 min and 39 GB at 8
-# threads), read 150 and then 131 violations, stopped on DRT-1231 in its third
-# iteration, and after releasing that pin's net rose to 240 violations in its
-# first iteration, so the trial was stopped (run record "ECO stage"). The
-# nets stay listed above and in the own checks.
-set route_clock_nets 0
+# Routing them again runs the detailed router one iteration at a time
+# (route_incremental below). With the router's own schedule, every window of
+# the die was ripped up and routed again in each iteration (about 39 min and
+# 39 GB at 8 threads on the release layout, 150 and then 131 violations, a
+# DRT-1231 stop and 240 after it), and the trial was stopped (run record
+# "ECO stage"). Set route_clock_nets to 0 to leave the nets as routed; the
+# own checks then report them.
+set route_clock_nets 1
 if {!$route_clock_nets && [llength $clock_nets]} {
   puts "eco: the clock distribution nets are not routed again (route_clock_nets is 0)"
   set clock_nets {}
@@ -294,12 +295,44 @@ foreach name $clock_nets {
 }
 puts "eco: [llength $clock_nets] clock distribution nets routed again on their guides"
 
+# The router runs one iteration at a time through its single-step interface
+# (detailed_route -single_step_dr, drt::step_dr, drt::step_end). Its own
+# schedule starts with an iteration in rip-up mode 1, which rips up and routes
+# again every net in each window; this stage's first iteration is in mode 3,
+# which routes only the nets without a complete route, and the next ones are
+# in mode 0, which rip up only the nets at a violation. Every iteration keeps
+# to the guides (last argument 1), so that the clock distribution nets stay on
+# their M6 and M7 guides. On a small trial design with three nets' wires
+# destroyed, mode 3 changed those nets alone (mode 1 changed 244 of 441) and
+# one iteration in mode 0 cleared the four violations it left.
+# Arguments of drt::step_dr: window size in global routing cells, window
+# offset, maze iterations, costs of a violation, a marker and a fixed shape,
+# marker decay, rip-up mode, follow guides.
+set route_repair_offsets {-2 -5 -1 -3 -4 -6}
+proc route_incremental {} {
+  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  drt::step_dr 7 0 3 8 32 8 0.95 3 1
+  puts "eco: incremental iteration, [detailed_route_num_drvs] violations"
+  foreach offset $::route_repair_offsets {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    drt::step_dr 7 $offset 8 8 32 8 0.95 0 1
+    puts "eco: repair iteration at offset $offset, [detailed_route_num_drvs] violations"
+  }
+  set violations [detailed_route_num_drvs]
+  drt::step_end
+  if {$violations > 0} {
+    error "eco: $violations routing violations left after [llength $::route_repair_offsets] repair iterations"
+  }
+}
+
 # An incremental route can stop on a pin without an access point on a net
 # that was not touched (DRT-1231). Such nets lose their wires as well, and
 # the route runs again.
 proc route_once {} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+  set failed [catch route_incremental message]
   set ::route_log [utl::teeStringEnd]
   return $failed
 }
@@ -343,7 +376,7 @@ for {set attempt 1} {[set failed [route_once]]} {incr attempt} {
   }
 }
 if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
+  route_incremental
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
