@@ -29,7 +29,7 @@ Clocks
 
 The trees are built inside the block, from its clock pins. The table gives the latest arrival
 at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
-the routed block of run record "Release 1.0" (commit ``e95ab67``), with the flow's extraction
+the routed block of run record "Release 1.0" (commit ``ed68b8d``), with the flow's extraction
 and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS. The top's
 clock budget for six instances counts these delays from each instance's pin.
 
@@ -41,13 +41,13 @@ clock budget for six instances counts these delays from each instance's pin.
      - TT insertion / skew
      - FF insertion / skew
    * - ``core_clk``
-     - 319.2 / 71.6 ps
-     - 244.3 / 48.4 ps
-     - 207.2 / 38.5 ps
+     - 319.2 / 71.8 ps
+     - 244.9 / 49.1 ps
+     - 208.0 / 39.4 ps
    * - ``stream_clk``
-     - 271.8 / 37.5 ps
-     - 208.8 / 36.4 ps
-     - 173.6 / 36.2 ps
+     - 271.9 / 37.3 ps
+     - 208.9 / 36.3 ps
+     - 173.7 / 36.0 ps
 
 The worst clock slew at a register clock pin at TT is 53.5 ps on the core tree and 38.4 ps on
 the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
@@ -73,26 +73,27 @@ extraction, derates of the constraints applied):
      - Output hold
    * - SS
      - 894.4 ps
-     - 18.8 ps
-     - 135.4 ps
-     - 133.6 ps
+     - 18.4 ps
+     - 135.9 ps
+     - 133.4 ps
    * - TT
      - 924.0 ps
-     - 14.2 ps
-     - 228.6 ps
-     - 84.1 ps
+     - 13.8 ps
+     - 228.9 ps
+     - 83.9 ps
    * - FF
      - 939.8 ps
-     - 11.4 ps
-     - 281.5 ps
-     - 54.5 ps
+     - 10.8 ps
+     - 281.6 ps
+     - 54.3 ps
 
 The worst input hold paths run from ``scan_in`` to the first register of a chain, and the worst
 output setup path ends at ``scan_out``. In the shift mode both scan ports are timed against the
 100 MHz clock. Sign-off extracts the layout afresh and references each port budget to a
 register clock pin of its own choosing, so its hold figures at the ports differ from these: on
-the same layout it reads 5.2 ps at FF for the input hold path from ``scan_in[3]`` to
-``u_parser/receive_sample[37]``, where this report reads 11.4 ps (run record "Release 1.0"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
+the layout at ``e95ab67`` it read 5.2 ps at FF for the input hold path from ``scan_in[3]`` to
+``u_parser/receive_sample[37]``, where this report read 11.4 ps (10.8 ps on the layout of
+record; run record "Release 1.0"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
 ("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
 no run of the project has timed the block inside a top.
 
@@ -301,7 +302,7 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Release 1.0" (commit ``e95ab67``).
+it rebuilds. The views of record are those of run record "Release 1.0" (commit ``ed68b8d``).
 
 .. list-table::
    :header-rows: 1

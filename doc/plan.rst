@@ -407,12 +407,16 @@ The global router's clock layer range alone did not hold the rule: it left 15 br
 M4 and M5 runs of up to 11 um between their pins, which the detailed router followed (111.8 um
 of wire away from the pins on 21 nets). Once the global-route stage has made its repairs, the
 flow therefore routes the distribution nets again with M6 and M7 as their only layers, which
-leaves no guide below M6 away from a pin. On the routed layout of run record "Release 1.0" 649
-of the 656 um below M6 is pin access, 92.8% of all distribution wire is on M6 and M7, and no net
-carries more than 1.54 um a pin. The rule is still missed by 7.5 um on 10 nets, where the
-detailed router jogs past a pin's reach (3.3 um of M5 on one branch net, 1.4 um or less on each
-other net). Routing these nets again in the ECO stage, on the guides of the global route, did
-not converge on that layout and is switched off; the ECO stage lists them.
+leaves no guide below M6 away from a pin. The detailed router still jogged past a pin's reach on
+10 nets (7.5 um, 3.3 um of M5 on one branch net). The ECO stage therefore routes the
+distribution nets with wire below M6 away from their pins again on their guides, one router
+iteration at a time: a first iteration that routes only the nets without a complete route, then
+repair iterations that rip up only the nets at a violation, all keeping to the guides. On the
+routed layout of run record "Release 1.0" this leaves 2.3 um on 4 nets, no net carries more
+than 1.54 um a pin, and 92.9% of all distribution wire is on M6 and M7. The two largest runs
+left follow guides along M6 rows and M7 columns that a pair of supply straps leaves with under
+two free tracks, where the router takes the layer beneath; the second route at global routing
+is to keep the distribution nets out of such rows and columns, which is not yet done.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

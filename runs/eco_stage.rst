@@ -191,3 +191,58 @@ With the step off, the stage at ``36590f9`` ran again on the release clone's rou
 5.4 min: the same 7 swaps, setup +24.3 ps and hold 5.39 ps at FF by its own reading, the 10 nets
 listed (7.5 um), nothing to route and no failure note, as for the layout of record. Finishing and
 sign-off were not run again on it.
+
+Clock distribution nets routed again, one iteration at a time (release 1.0)
+===========================================================================
+
+The whole-die iterations above come from the router's own schedule, whose first iteration rips
+up and routes again every net in each window. The router's single-step interface
+(``detailed_route -single_step_dr``, then ``drt::step_dr`` for each iteration and
+``drt::step_end``) lets the stage choose each iteration's rip-up mode and whether it keeps to
+the guides. The modes were first tried on the flow's small example design, routed, with the
+wires of three nets destroyed (OpenROAD 26Q2, 4 threads, outside the project's flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First iteration's rip-up mode
+     - Nets changed of 441
+     - Left
+   * - 3
+     - the 3 destroyed, and the design's 2 clock nets, which changed in every mode
+     - 4 violations; one iteration in mode 0 cleared them (3 more nets changed)
+   * - 0
+     - the same 5
+     - the 3 nets unrouted
+   * - 1 (the router's own first iteration)
+     - 244
+     - 69 violations
+
+So mode 3 routes only the nets without a complete route, and mode 0 rips up only the nets at a
+violation. The stage now runs one iteration in mode 3 and then up to six in mode 0 (window
+offsets -2, -5, -1, -3, -4, -6), all keeping to the guides, and fails to its fallback if any
+violation is left (``3b3f884``). The same procedure serves the delay-cell branch and the
+antenna repair's route.
+
+On the release clone's routed database at 8 threads:
+
+- A session outside the flow with the 10 nets' wires destroyed: pin access 9.6 min, the
+  incremental iteration 38.5 min with 150 violations at its end (the same count as the first
+  iteration of the router's own schedule above), and the first repair iteration at 98 after
+  30% when it was stopped so that the stage itself could run.
+- ``make flow`` at ``3b3f884`` (the content stamps kept synthesis to detailed routing): the ECO
+  stage took 94.8 min, peak 40.2 GB. After the 7 swaps (as before), the incremental iteration
+  read 150 violations (38.1 min), the first repair iteration 3 and the second none. The stage
+  read setup +23.8 ps at ``u_chirp_out/line_incr[39]`` and hold 5.05 ps at FF at
+  ``u_bank_array/g_bank[3].u_bank/u_macro/addr_in[3]`` after routing (24.3 and 5.39 ps before
+  it). Finishing took 8.1 min.
+
+The list after the stage (``5_4_eco_clock_nets_after.txt``) reads 2.3 um on 4 nets, from 7.5 um
+on 10: ``core_clk_branch6_net`` 0.91 um and ``core_clk_branch86_net`` 0.46 um as before, and
+``core_clk_line8_1`` 0.57 um and ``core_clk_line13_0`` 0.32 um (0.13 um before) from the repair
+iterations. The first two keep their detours although they were routed again on their guides:
+their guides run along an M6 row (``core_clk_branch6_net``, 5.7 um at y = 72.96 to 73.53 um)
+or an M7 column (``core_clk_branch86_net``, x = 176.70 to 177.27 um) that a pair of supply
+straps covers all but one or two tracks of, and the router takes M4 or M3 beneath instead (run
+record "Release 1.0"). The DRT-1231 retry and the delay-cell branch were not needed in this
+run.
