@@ -7,18 +7,22 @@ built the flow to GDS (the first attempt, below). The global route stage was the
 that the clock distribution nets are routed again on M6 and M7 alone (``9c308bf``,
 ``8f9b11e``), the clone was moved to ``9b0aee1`` and ``make flow`` ran again: the content stamps
 kept synthesis, floorplan, placement and the clock tree, whose inputs had not changed, and the
-flow ran global routing, detailed routing, the ECO stage and finishing anew. ``make
-handoff-commit`` built the views of this layout, which were committed with the pending list at
-``e95ab67``; the clone was moved there, and ``make signoff SIGNOFF_FLAGS=--record`` and
-``signoff run signoff/fpe.toml --release -j 4`` ran side by side on the same layout. The layout
-is the one that ``make signoff`` builds at ``e95ab67``. Flow at 4 threads up to placement and 8
-after, sign-off at ``-j 8``.
+flow ran global routing, detailed routing, the ECO stage and finishing anew. Views of that
+layout were committed at ``e95ab67`` and sign-off ran on it (the second attempt, section
+"Sign-off at e95ab67"). The ECO stage was then given the routing of the clock distribution nets
+again, one router iteration at a time (``3b3f884``, run record "ECO stage"); the clone was moved
+there and ``make flow`` ran the ECO stage and finishing anew, the stamps keeping every stage up
+to detailed routing. ``make handoff-commit`` built the views of this layout, committed with the
+pending list at ``ed68b8d``; the clone was moved there, and ``make signoff
+SIGNOFF_FLAGS=--record`` and ``signoff run signoff/fpe.toml --release -j 4`` ran side by side
+on the same layout. The layout is the one that ``make signoff`` builds at ``ed68b8d``. Flow at 4
+threads up to placement and 8 after, sign-off at ``-j 8``.
 
-Release 1.0 is not reached. The plain sign-off run ended ``SIGNOFF PASS``, the scan flush and
-the hand-off views passed, and the own checks passed every item but one: the clock distribution
-leaves 7.5 um of wire below M6 farther than 2 um from its pins, on 10 nets, against 111.8 um on
-21 nets in the first attempt. That row stays in the pending list, so ``make signoff`` exits with
-an error and the ``--release`` run cannot pass.
+Release 1.0 is not reached. The own checks pass every item but one: the clock distribution
+leaves 2.3 um of wire below M6 farther than 2 um from its pins, on 4 nets, against 7.5 um on 10
+nets before the ECO stage routed them again and 111.8 um on 21 nets in the first attempt. That
+row stays in the pending list, so ``make signoff`` exits with an error and the ``--release``
+run cannot pass.
 
 Layout
 ======
@@ -47,24 +51,25 @@ Layout
    * - detailed routing (7 iterations) and fill
      - 138.8 min
      - 139.4 min
-   * - ECO stage (extraction, then 7 swaps, nothing to route)
-     - 4.1 min
+   * - ECO stage (extraction, 7 swaps, the 10 distribution nets routed again)
+     - 94.8 min (4.1 min at ``e95ab67``, with nothing to route)
      - 4.2 min
    * - finishing, GDS and final report
-     - 8.6 min
+     - 8.1 min (8.6 min at ``e95ab67``)
      - 9.8 min
    * - flow from a fresh clone, by the stage times above
-     - 3 h 44 min
+     - 5 h 14 min (3 h 44 min at ``e95ab67``)
      - 3 h 48 min
    * - hand-off views (``make handoff-commit``)
-     - 15.3 min (beside the own checks and the scan flush)
+     - about 18 min, beside the own checks (15.3 min at ``e95ab67``)
      - 12.2 min
    * - ``make signoff``
-     - 85.2 min (with the ``--release`` run beside it)
+     - 80.0 min (with the ``--release`` run beside it; 85.2 min at ``e95ab67``)
      - over 73 min, not finished when recorded
 
-Times are the stage times of ``flow/stage.py``. Peak memory was 37.8 GB in detailed routing at 8
-threads (38.7 GB in the first attempt). The machine took 2.1 to 2.9 times as long for each stage
+Times are the stage times of ``flow/stage.py``. Peak memory was 40.2 GB in the ECO stage's
+routing and 37.8 GB in detailed routing, at 8 threads (38.7 GB in detailed routing in the first
+attempt). The machine took 2.1 to 2.9 times as long for each stage
 as the machine of the third clean rebuild, with the same thread counts; it reported a 2.0 GHz
 clock and was not otherwise examined.
 
@@ -78,7 +83,11 @@ Detailed routing read 29,101 violations after the first iteration, then 2,683, 1
 and 4, and none after the seventh (the first attempt: 29,430, then 2,740, 1,457, 47, 5, 1, 1
 and none after the eighth). The ECO stage read setup +24.3 ps at ``u_chirp_out/line_incr[39]``
 and, after 7 threshold-voltage swaps, hold 5.39 ps at FF at
-``u_fft/u_line2/g_entry[30].im_q[16]``; nothing was left to route. The placement is the first
+``u_fft/u_line2/g_entry[30].im_q[16]``. It then routed the 10 distribution nets with wire below
+M6 away from their pins again: 150 violations after the incremental iteration, 3 after the
+first repair iteration and none after the second; after routing it read setup +23.8 ps and hold
+5.05 ps at FF at ``u_bank_array/g_bank[3].u_bank/u_macro/addr_in[3]`` (at ``e95ab67`` the stage
+had nothing to route). The placement is the first
 attempt's, so the layout picture (``runs/layout.png``, redrawn from this database) is unchanged.
 
 Clock distribution
@@ -126,18 +135,20 @@ The routed result
 ``make own-checks`` on ``6_final.odb`` and ``6_final.def``::
 
     PASS  55 of 55 root, line and region nets carry trunk_rule []
-          root: 1 nets, 16 pins, M6 and M7 10 um, below M6 12.4 um of pin access and 0.0 um elsewhere (M2 10, M3 1, M4 1, M5 1, M6 10 um)
-          line: 39 nets, 78 pins, M6 and M7 3393 um, below M6 24.5 um of pin access and 0.1 um elsewhere (M2 1, M3 7, M4 10, M5 7, M6 1699, M7 1694 um)
-          region: 87 nets, 278 pins, M6 and M7 1608 um, below M6 111.5 um of pin access and 1.0 um elsewhere (M2 27, M3 44, M4 22, M5 19, M6 778, M7 830 um)
-          branch: 119 nets, 1020 pins, M6 and M7 3401 um, below M6 500.3 um of pin access and 6.4 um elsewhere (M2 48, M3 212, M4 147, M5 100, M6 1817, M7 1584 um)
-          all distribution wire on M6 and M7: 8412 of 9068 um (92.8%, for information)
-    FAIL  clock distribution wire below M6 farther than 2 um from a pin of its net 7.5 um on 10 nets ['core_clk_branch46_net 3.3', 'core_clk_branch21_net 1.4', 'core_clk_branch6_net 0.9'] (none)
+          root: 1 nets, 16 pins, M6 and M7 10 um, below M6 12.9 um of pin access and 0.0 um elsewhere (M2 9, M3 1, M4 2, M5 1, M6 10 um)
+          line: 39 nets, 78 pins, M6 and M7 3394 um, below M6 30.7 um of pin access and 0.9 um elsewhere (M2 2, M3 9, M4 12, M5 9, M6 1700, M7 1694 um)
+          region: 87 nets, 278 pins, M6 and M7 1613 um, below M6 110.4 um of pin access and 0.0 um elsewhere (M2 27, M3 46, M4 19, M5 18, M6 782, M7 831 um)
+          branch: 119 nets, 1020 pins, M6 and M7 3420 um, below M6 490.5 um of pin access and 1.4 um elsewhere (M2 47, M3 205, M4 140, M5 99, M6 1824, M7 1596 um)
+          all distribution wire on M6 and M7: 8437 of 9083 um (92.9%, for information)
+    FAIL  clock distribution wire below M6 farther than 2 um from a pin of its net 2.3 um on 4 nets ['core_clk_branch6_net 0.9', 'core_clk_line8_1 0.6', 'core_clk_branch86_net 0.5'] (none)
     PASS  clock distribution pin access below M6 at most 1.54 um a pin on core_clk_branch49_net, 0 nets over 2 um a pin []
 
-Against the first attempt, the wire away from pins fell from 111.8 um on 21 nets to 7.5 um on 10,
-the branch wire below M6 from 882 to 507 um, the largest access a pin from 5.37 to 1.54 um, and
-the share of all distribution wire on M6 and M7 rose from 88.8% to 92.8%. The 7.5 um left are
-the detailed router's: segments read from the routed DEF against the pins in the database,
+Against the first attempt, the wire away from pins fell from 111.8 um on 21 nets to 7.5 um on 10
+with the second route at global routing (layout at ``e95ab67``) and to 2.3 um on 4 with the ECO
+stage's route; the largest access a pin fell from 5.37 to 1.54 um, and the share of all
+distribution wire on M6 and M7 rose from 88.8% to 92.8% and 92.9%. At ``e95ab67`` the 7.5 um
+were detours of the detailed router, segments read from the routed DEF against the pins in the
+database:
 
 .. code-block:: text
 
@@ -147,15 +158,39 @@ the detailed router's: segments read from the routed DEF against the pins in the
     core_clk_region1_net   M4  y = 41.77, x = 72.49 to 75.80 um          3.31 um, 0.72 um away
     core_clk_branch86_net  M3  x = 176.66, y = 137.39 to 140.65 um       3.26 um, 0.46 um away
 
-and jogs of 0.1 to 0.3 um on M5 on five more nets. The global guides of these nets hold nothing
-below M6 away from their pins, so these are detours of the detailed router. The rule stays as
-the plan states it ("Scarp-FPE design plan", section "Clocks"), the miss stays in the pending
-list with its figure, and release 1.0 is not reached on it.
+and jogs of 0.1 to 0.3 um on M5 on five more nets. Their global guides hold nothing below M6
+away from their pins. Routed again in the ECO stage on those guides, with every router
+iteration keeping to them, six of the ten came out clean; ``core_clk_branch6_net`` (0.91 um) and
+``core_clk_branch86_net`` (0.46 um) kept the same runs, ``core_clk_line13_0`` went from 0.13 to
+0.32 um, and ``core_clk_line8_1`` (0.57 um), which was not routed again, was moved by a repair
+iteration.
+
+The four nets left
+------------------
+
+The two detours that routing on the guides did not remove lie under the supply straps. The
+guide of ``core_clk_branch6_net`` runs 5.7 um on M6 in the global routing row y = 72.96 to
+73.53 um, which the M6 strap pair at y = 72.73 to 73.40 um covers but for about 0.09 um at its
+top edge; the router runs that stretch on M4 beneath, from the pin at x = 45.4 um to the next
+guide stack at x = 50.2 um. The guide of ``core_clk_branch86_net`` runs on M7 in the column x =
+176.70 to 177.27 um, under the M7 strap pair at x = 175.69 to 177.32 um, and the router takes M3
+beneath. In the global route guides of this layout, 190 guides of 97 distribution nets lie on
+M6 rows or M7 columns with less than two free track pitches beside the straps (a probe over the
+guide file and the grid's stripes, 40 nm spacing, outside the flow); most are short crossings
+that the router jogs round on M6 and M7, and these two are runs along such a row or column. The
+second route at global routing treats those rows and columns as open, so the next step is
+there: block, for the distribution nets' route, the M6 rows and M7 columns that the strap pairs
+leave without two free tracks, and judge the guides before routing. It was not made in this
+session: a route from global routing takes about 4 h 20 min here with the ECO stage.
+
+A probe of the cell positions was made first and ruled them out as the cause: of all 1,392
+distribution pins, 52% lie under an M6 strap pair and 19% in an M5 strap column (0.1 um margin),
+and of the 49 pins with over 2 um of access wire, 55% and 22%.
 
 The altered DEF files of ``make own-checks-broken`` (a 10 um M4 run added to
-``core_clk_branch56_net``, a 10 um M5 run added to ``core_clk_line4_1``) each read 17.5 um on
-11 nets against the layout's 7.5 um on 10, and the line's case also failed the per-pin bound
-(5.29 um a pin).
+``core_clk_branch56_net``, a 10 um M5 run added to ``core_clk_line4_1``) each read 12.3 um on
+5 nets against the layout's 2.3 um on 4, and the line's case also failed the per-pin bound
+(5.51 um a pin).
 
 Clock figures
 -------------
@@ -165,38 +200,117 @@ Clock figures
 
    * - Figure
      - This run
+     - At ``e95ab67``
      - First attempt
    * - core insertion at SS (limit 350 ps)
      - 319.2 ps
+     - 319.2 ps
      - 319.8 ps
    * - core skew at SS (limit 80 ps)
+     - 71.8 ps
      - 71.6 ps
      - 67.9 ps
    * - stream insertion / skew at SS
+     - 271.9 / 37.3 ps
      - 271.8 / 37.5 ps
      - 271.6 / 38.1 ps
    * - core / stream slew at TT (limit 60 ps)
      - 53.5 / 38.4 ps, no pin over
+     - 53.5 / 38.4 ps, no pin over
      - 53.1 / 38.6 ps
    * - core insertion / skew at TT
+     - 244.9 / 49.1 ps
      - 244.3 / 48.4 ps
      - 247.0 / 46.7 ps
    * - stream insertion / skew at TT
+     - 208.9 / 36.3 ps
      - 208.8 / 36.4 ps
      - 208.9 / 37.0 ps
    * - core insertion / skew at FF
+     - 208.0 / 39.4 ps
      - 207.2 / 38.5 ps
      - 210.2 / 39.4 ps
    * - stream insertion / skew at FF
+     - 173.7 / 36.0 ps
      - 173.6 / 36.2 ps
      - 173.7 / 36.5 ps
 
-The core skew rose by 3.7 ps: the earliest late arrival is now 247.6 ps (251.9 ps before), at
-the same register, since its branch's wire moved to M6 and M7. SLVT stays at 20.5% of 101,808
+At ``e95ab67`` the core skew rose by 3.7 ps against the first attempt: the earliest late arrival
+was 247.6 ps (251.9 ps before), at the same register, since its branch's wire moved to M6 and
+M7; the ECO stage's route moved it by 0.2 ps more (247.4 ps). SLVT stays at 20.5% of 101,808
 cells and utilization at 55.0%.
 
 Sign-off
 ========
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``ed68b8d`` (``-j 8``, 80.0 min) ended::
+
+    SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record
+
+with ``faults`` at 15 of 15 items after 1,095 s and ``drc`` after 3,382 s. ``make signoff`` itself
+exits with an error, because the own checks fail the clock distribution's rule. The recorded
+figures in ``runs/signoff.csv`` moved only in the layout's figures: setup slack 23.769 ps (from
+24.259 at ``e95ab67``), hold slack 5.051 ps (from 5.202) and wire length 693,966 um (from
+693,944); power stays 173.499 mW.
+
+Timing in sign-off (extracted, 5% OCV), worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +23.8 ps
+     - +15.2 ps
+   * - func, TT
+     - +195.3 ps
+     - +9.5 ps
+   * - func, FF
+     - +252.6 ps
+     - +5.1 ps
+   * - shift, SS
+     - +783.0 ps
+     - +15.2 ps
+   * - shift, TT
+     - +854.1 ps
+     - +9.5 ps
+   * - shift, FF
+     - +895.6 ps
+     - +5.1 ps
+
+The worst setup path runs from ``u_seq/u_drain/setup_count[0]`` to ``u_chirp_out/line_incr[39]``
+(SS), as before. The worst hold path at FF now runs from ``u_bank_array/u_queue/fetch_addr[3]``
+into the address pin of bank 3's SRAM, with 5.1 ps, which meets the plan's 5 ps aim for the top
+by 0.05 ps (the ECO stage read 5.05 ps there after its route).
+
+Other figures: power 173.5 mW on the workload; static drop 6.5 mV (0.925%) on VDD and 0.90% on
+VSS, worst at the FFT delay-line register file, as at ``e95ab67``; ``drc`` 0 markers in its
+judged rules on 146 of 726 windows, with 82,571 markers in 18 rules that stock blocks break too;
+``lvs``, ``routing`` (0 of 104,328 signal nets open, 0 shorts, 0 rule violations), ``rtl``,
+``equiv`` and ``gatesim`` (24 of 24) pass; ``rebuilt`` finds the 10 committed views equal to the
+ones built; the bench gives 66,338 cycles a frame, a latency of 83,143 cycles and 64.5 dB on the
+workload; coverage 99.1% of lines and 98.6% of branches; mutants 100% and 95% of control (the
+one survivor as before).
+
+The own checks pass every item but the clock distribution's pin-access rule (2.3 um on 4 nets,
+above). The scan flush of ``6_final.v`` passed (``SCAN PASS``) and rejected its copy with a stuck
+scan output; ``make handoff`` built and checked the views (``handoff_check: PASS``); the four
+timing models changed with the new clock wiring and were committed at ``ed68b8d``; the other
+committed views (LEF, SDC, exception files and the scan chain description) came out equal to
+the committed ones. The netlist and SPEF read back, and the SPEF copy with a renamed net was
+refused.
+
+The ``--release`` run (``-j 4``, beside the plain run) had passed every check it had reached when
+this record was written: lock, rebuilt, size, placement, structure, design, grid, crossings,
+lvs, equiv, macros, power, parasitics, electrical, slack, corners, ir, coverage, routing, bench,
+exceptions, constrained, clocks, sdc, rtl and gatesim, with frozen and antenna N/A, and
+mutants, drc, faults and goals still running after 84 min. It cannot end in a pass while the
+clock distribution's row stands in the pending list.
+
+Sign-off at e95ab67
+===================
 
 ``make signoff SIGNOFF_FLAGS=--record`` at ``e95ab67`` (``-j 8``) ended::
 
@@ -257,8 +371,8 @@ sdc, coverage, bench, ir, rtl, routing, macros, gatesim, mutants, drc and goals,
 antenna and levels N/A, and faults still running after 2 h 8 min. It cannot end in a pass while the clock distribution's
 row stands in the pending list, and its verdict was not read.
 
-Own checks, scan flush and views
-================================
+Own checks, scan flush and views at e95ab67
+===========================================
 
 The own checks pass every item but the clock distribution's pin-access rule (above). The scan
 flush of ``6_final.v`` passed (``SCAN PASS``, 18 chains of 928 or 929, 196 and 463 flops) and
@@ -282,10 +396,12 @@ four timing models changed with the new clock wiring, and the scan chain descrip
 ECO stage's cell flavours (two flops of chain 0 listed in their new flavour), and both were
 committed at ``e95ab67``.
 
-Port slack
-----------
+Port slack, this run's layout
+-----------------------------
 
-The functional mode's port slack by the flow's extraction (``make port-report``):
+The functional mode's port slack by the flow's extraction (``make port-report``) on this run's
+layout (at ``e95ab67``: input hold 18.8, 14.2 and 11.4 ps, output setup 135.4, 228.6 and 281.5 ps,
+output hold 133.6, 84.1 and 54.5 ps at SS, TT and FF):
 
 .. list-table::
    :header-rows: 1
@@ -297,19 +413,19 @@ The functional mode's port slack by the flow's extraction (``make port-report``)
      - Output hold
    * - SS
      - 894.4 ps
-     - 18.8 ps
-     - 135.4 ps
-     - 133.6 ps
+     - 18.4 ps
+     - 135.9 ps
+     - 133.4 ps
    * - TT
      - 924.0 ps
-     - 14.2 ps
-     - 228.6 ps
-     - 84.1 ps
+     - 13.8 ps
+     - 228.9 ps
+     - 83.9 ps
    * - FF
      - 939.8 ps
-     - 11.4 ps
-     - 281.5 ps
-     - 54.5 ps
+     - 10.8 ps
+     - 281.6 ps
+     - 54.3 ps
 
 The worst input hold path at every corner runs from ``scan_in[3]`` to
 ``u_parser/receive_sample[37]`` (SI), the worst output setup path ends at ``scan_out[7]`` and
@@ -332,11 +448,13 @@ M6 in that layout, 911 um lay within 2 um of a pin.
 Not run or not judged
 =====================
 
-- The layout was not built a second time from an empty build folder after the global route
-  stage changed: synthesis through the clock tree are the fresh clone's stages, kept by their
-  content stamps.
-- The 7.5 um of detours left below M6 were not repaired. A step of the ECO stage that routes the
-  ten nets again on the routed database was tried afterwards on this layout and did not converge
-  (150, then 131 violations in whole-die iterations of about 39 min, a DRT-1231 stop, 240 after
-  the restart); it is switched off, and the layout of record is unchanged (run record "ECO
-  stage", section "Clock distribution nets routed again").
+- The layout was not built again to the end from an empty build folder after the global route
+  stage changed. A second fresh clone of ``3a70ffc`` with an empty build folder ran synthesis
+  through global routing: its clock tree and global route databases came out bit-identical to
+  this layout's (SHA-1 ``455d64fb`` for ``4_cts.odb``, ``53ba8b82`` for ``5_1_grt.odb``, and the
+  same guide file), in 21 min for the clock tree and 18 min for global routing. Detailed routing
+  (139 min, 38 GB) could not run beside this run's ECO stage and sign-off, and was not run there.
+- The 2.3 um left below M6 on 4 nets were not repaired; the cause and the next step are in
+  section "The four nets left".
+- The ECO stage's DRT-1231 retry and its delay-cell branch were not needed in this run and have
+  not yet completed in a run of the flow.

@@ -27,90 +27,86 @@ Run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `e95ab67` |
-| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `e95ab67` |
-| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, release 1.0 run, `e95ab67`; `model/snr_table.py`, `d1cc8a5` |
-| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `e95ab67` |
-| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `e95ab67` |
-| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `e95ab67` |
+| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `ed68b8d` |
+| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `ed68b8d` |
+| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, release 1.0 run, `ed68b8d`; `model/snr_table.py`, `d1cc8a5` |
+| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `ed68b8d` |
+| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `ed68b8d` |
+| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `ed68b8d` |
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
 | FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
-| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +24.3 ps (func, SS, into `u_chirp_out/line_incr[39]`); +195.3 ps at TT, +250.8 ps at FF; shift mode +783.0 ps at SS | `signoff run`, release 1.0 run, `e95ab67` |
-| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +15.5 ps (SS), +9.4 ps (TT), +5.2 ps (FF) in both modes; the worst path at every corner is the input port path from `scan_in[3]` into `u_parser/receive_sample[37]` (4.7 ps at FF from `scan_in[2]` in the first attempt) | `signoff run`, release 1.0 run, `e95ab67` |
-| core insertion delay at SS | 350 ps | 319.2 ps (433.0 ps on the first pass) | `make own-checks`, release 1.0 run, `e95ab67` |
-| core skew at SS | 80 ps | 71.6 ps | `make own-checks`, release 1.0 run, `e95ab67` |
-| stream skew at SS | 80 ps | 37.5 ps | `make own-checks`, release 1.0 run, `e95ab67` |
-| clock slew at register pins, TT | 60 ps | 53.5 ps (core), 38.4 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, release 1.0 run, `e95ab67` |
-| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed by 7.5 um below M6 away from pins on 10 nets (3.3 um at most, detours of the detailed router); 1.54 um a pin at most; 649 of 656 um below M6 is pin access; 92.8% of all distribution wire on M6 and M7 (first attempt: 111.8 um on 21 nets, 88.8%) | `make own-checks`, release 1.0 run, `e95ab67` |
-| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, release 1.0 run, `e95ab67` |
-| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), release 1.0 run, `e95ab67` |
-| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | release 1.0 run, `e95ab67` |
-| static IR drop | 3% per rail | 0.93% VDD (6.5 mV), 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), release 1.0 run, `e95ab67` |
-| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), release 1.0 run, `e95ab67` |
-| routing | no open, short or violation | clean after 7 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 693,944 um of wire | `signoff run`, release 1.0 run, `e95ab67` |
-| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,573 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, release 1.0 run, `e95ab67` |
-| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, release 1.0 run, `e95ab67` |
-| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, release 1.0 run, `e95ab67` |
-| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, release 1.0 run, `e95ab67` |
-| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), release 1.0 run, `e95ab67` |
-| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back, and a SPEF copy with a renamed net is refused; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `e95ab67` |
+| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +23.8 ps (func, SS, into `u_chirp_out/line_incr[39]`); +195.3 ps at TT, +252.6 ps at FF; shift mode +783.0 ps at SS | `signoff run`, release 1.0 run, `ed68b8d` |
+| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +15.2 ps (SS), +9.5 ps (TT), +5.1 ps (FF) in both modes; at FF the worst path runs from `u_bank_array/u_queue/fetch_addr[3]` into bank 3's SRAM address (5.2 ps from `scan_in[3]` at `e95ab67`, 4.7 ps from `scan_in[2]` in the first attempt) | `signoff run`, release 1.0 run, `ed68b8d` |
+| core insertion delay at SS | 350 ps | 319.2 ps (433.0 ps on the first pass) | `make own-checks`, release 1.0 run, `ed68b8d` |
+| core skew at SS | 80 ps | 71.8 ps | `make own-checks`, release 1.0 run, `ed68b8d` |
+| stream skew at SS | 80 ps | 37.3 ps | `make own-checks`, release 1.0 run, `ed68b8d` |
+| clock slew at register pins, TT | 60 ps | 53.5 ps (core), 38.4 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, release 1.0 run, `ed68b8d` |
+| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed by 2.3 um below M6 away from pins on 4 nets (0.9 um at most; 7.5 um on 10 nets before the ECO stage's route, 111.8 um on 21 in the first attempt); 1.54 um a pin at most; 644 of 647 um below M6 is pin access; 92.9% of all distribution wire on M6 and M7 | `make own-checks`, release 1.0 run, `ed68b8d` |
+| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, release 1.0 run, `ed68b8d` |
+| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), release 1.0 run, `ed68b8d` |
+| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | release 1.0 run, `ed68b8d` |
+| static IR drop | 3% per rail | 0.93% VDD (6.5 mV), 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), release 1.0 run, `ed68b8d` |
+| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), release 1.0 run, `ed68b8d` |
+| routing | no open, short or violation | clean after 7 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 693,966 um of wire | `signoff run`, release 1.0 run, `ed68b8d` |
+| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,571 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, release 1.0 run, `ed68b8d` |
+| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, release 1.0 run, `ed68b8d` |
+| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, release 1.0 run, `ed68b8d` |
+| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, release 1.0 run, `ed68b8d` |
+| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), release 1.0 run, `ed68b8d` |
+| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back, and a SPEF copy with a renamed net is refused; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `ed68b8d` |
 
 ## Status
 
-Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS`), but one item is
-open: the clock distribution misses the plan's pin-access rule by 7.5 um of wire on 10 nets.
-`make signoff` at `e95ab67` ended `SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`, the scan flush and the hand-off views
+Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`), but one item is
+open: the clock distribution misses the plan's pin-access rule by 2.3 um of wire on 4 nets.
+`make signoff` at `ed68b8d` ended `SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`, the scan flush and the hand-off views
 passed, and the own checks passed every item but that rule, so `make signoff` exits with an
 error. `signoff run signoff/fpe.toml --release` on the same layout cannot pass while the rule's
-row stands in the pending list; the `--release` run beside it had passed every check it had reached
-(29 of them, `lock` and `rebuilt` included) with only `faults` still running when this was
-written; its verdict was not read (run record "Release 1.0").
+row stands in the pending list; the `--release` run beside it had passed every check it had reached (26 of them, `lock` and `rebuilt` included) with `mutants`, `drc`, `faults` and `goals` still running when this was written (run record "Release 1.0").
 
 The layout of record is that of run record "Release 1.0": a fresh clone with an empty build
-folder and the locked limits beside it built the flow, and after the global route stage was
-changed `make flow` ran again from global routing, the earlier stages kept by their content
-stamps; `make signoff` then ran at `e95ab67`. The flow took 3 h 44 min on this machine by its
-stage times (1 h 33 min on the machine of the third rebuild, with the same thread counts), and
-detailed routing peaks at 37.8 GB at 8 threads.
+folder and the locked limits beside it built the flow; after the global route stage changed,
+`make flow` ran again from global routing, and after the ECO stage changed, from the ECO stage,
+the earlier stages kept by their content stamps; `make signoff` then ran at `ed68b8d`. A second
+fresh clone with an empty build folder rebuilt the clock tree and global route databases
+bit-identical to the layout's; its detailed routing was not run. The flow took 5 h 14 min on
+this machine by its stage times (detailed routing 139 min, the ECO stage 95 min), and peaks at
+40.2 GB at 8 threads in the ECO stage's routing.
 
 The clock tree meets its targets on the routed layout (core insertion 319.2 ps from 433.0 ps on
-the first pass, skew 71.6 ps, TT clock slew 53.5 ps), the register-file grid holds the drop
+the first pass, skew 71.8 ps, TT clock slew 53.5 ps), the register-file grid holds the drop
 under 1%, and setup and hold are met in both modes at every corner. The ECO stage reads its
-parasitics for each corner, as sign-off times them, and brought every hold path at FF to 5.39 ps
-or more by its own reading with seven threshold-voltage swaps (run records "ECO stage" and
-"Release 1.0").
+parasitics for each corner, as sign-off times them, repairs hold with seven threshold-voltage
+swaps, and routes the clock distribution nets that the detailed router took below M6 again on
+their guides, one router iteration at a time (run records "ECO stage" and "Release 1.0").
 
 What is open stands in `signoff/pending` (the first point below); the other two points are a
-narrow margin and a branch of the flow not yet proven in sign-off:
+narrow margin and a branch of the flow not yet proven in a run:
 
 - The clock distribution runs on M6 and M7 apart from the access to its M1 pins ("Scarp-FPE
   design plan", section "Clocks"): wire below M6 only within 2 um of a pin of its net, and at
   most 2 um of it a pin. This rule replaced a 90% share of all distribution wire on M6 and M7,
   which counted the access to about 1,400 pins. The global router had left 15 branch nets with M4
   and M5 runs between their pins (111.8 um away from pins on 21 nets in the first attempt); the
-  flow now routes the distribution nets again on M6 and M7 alone after the global route stage's
-  repairs. On the layout of record 649 of the 656 um below M6 is pin access, no net carries more
-  than 1.54 um a pin, and 92.8% of all distribution wire is on M6 and M7, but 7.5 um on 10 nets
-  lies farther than 2 um from a pin (3.3 um of M5 on `core_clk_branch46_net`, 1.4 um or less on
-  each other net): detours of the detailed router, which the global guides do not hold. A step
-  of the ECO stage that routes these ten nets again on the routed database was tried on this
-  layout and did not converge (150, then 131 violations in whole-die iterations of about 39 min
-  and 39 GB, a stop on a pin without an access point, 240 violations after the restart), so it is
-  switched off and the miss stands (run record "ECO stage", section "Clock distribution nets
-  routed again"). With the step off, the ECO stage at `36590f9` gives the layout of record's
-  figures again (7 swaps, hold 5.39 ps at FF by its reading); finishing and sign-off were not run
-  again on it.
+  flow routes the distribution nets again on M6 and M7 alone after the global route stage's
+  repairs, which left 7.5 um on 10 nets, detours of the detailed router. The ECO stage now routes
+  those nets again on their guides with the router's single-step interface (an incremental
+  iteration of 38 min and two repair iterations here, where the router's own schedule had not
+  converged), which leaves 2.3 um on 4 nets: 0.9 um on `core_clk_branch6_net` and 0.5 um on
+  `core_clk_branch86_net`, whose guides run along an M6 row or M7 column that a pair of supply
+  straps leaves with under two free tracks, and 0.6 and 0.3 um on two line nets moved by the
+  repair iterations. No net carries more than 1.54 um a pin, and 92.9% of all distribution wire
+  is on M6 and M7. The next step is at global routing: keep the distribution nets' second route
+  out of the rows and columns that the straps block.
 - Hold at FF for flat timing at a top is aimed at 5 ps, an allowance that the plan keeps for the
-  top ("Scarp-FPE design plan", section "Clocks"). It is met with 0.2 ps to spare: sign-off reads
-  5.2 ps at FF on the input port path from `scan_in[3]`, whose figure depends on the port budget
-  (4.7 ps from `scan_in[2]` in the first attempt's layout). At a top this path is timed from the
-  top's own driver, not from the budget.
-- The ECO stage's second branch (delay cells and incremental routing) does not run in the
-  flow, since the swaps sufficed; its retry after a pin without an access point (DRT-1231) now
-  reads the pin from the router's log, and a failed routing passes on the database with the
-  swaps, but neither has completed in a run; a trial with a 6 ps target ran it through (9 delay cells, 18
-  nets routed again, 43 min, 41.4 GB at 8 threads), but that layout was not signed off (run
-  record "ECO stage").
+  top ("Scarp-FPE design plan", section "Clocks"). It is met with 0.1 ps to spare: sign-off reads
+  5.1 ps at FF from `u_bank_array/u_queue/fetch_addr[3]` into the address pin of bank 3's SRAM
+  (5.2 ps on the input port path from `scan_in[3]` at `e95ab67`, before the ECO stage's route).
+- The ECO stage's delay-cell branch does not run in the flow, since the swaps sufficed, and its
+  retry after a pin without an access point (DRT-1231) was not needed in the run of record;
+  neither has completed in a run of the flow. A trial with a 6 ps target ran the delay cells
+  through with the router's own schedule (9 delay cells, 18 nets routed again, 43 min, 41.4 GB
+  at 8 threads), but that layout was not signed off (run record "ECO stage").
 
 CI (`make test`) passed in 23 minutes in a trial on a clean clone of `20c65a9` with a copy of
 the locked limits beside it.
@@ -145,9 +141,9 @@ Known limits and weaknesses:
   condition, so the four-state check sees a stuck control register as a missing frame.
 - Paths through the macros are timed on their typical-only views with a doubled derate, and one
   set of extraction rules serves all corners, so the slack near the macros is an estimate.
-- The ECO stage's routing step has completed only in a trial whose layout was not signed off;
-  when it fails or is stopped the layout goes on unrepaired with a note that the own checks
-  report.
+- The ECO stage's routing takes about 95 minutes, nearly all of it the router's pin access and
+  one incremental iteration over the whole die; when it fails or is stopped the layout goes on
+  with the swaps alone and a note that the own checks report.
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
@@ -155,13 +151,14 @@ Known limits and weaknesses:
   regions; region 1 carries nine delay buffers (130 ps), and the slowest core path runs through
   it (run record "Clock tree from the corner").
 - The flow and sign-off reference the input and output budgets to different register clock
-  pins, so the flow's port slack differs from sign-off's by several picoseconds (11.4 against
-  5.2 ps of input hold at FF on one path, run record "Release 1.0").
+  pins, so the flow's port slack differs from sign-off's by several picoseconds (10.8 ps of
+  input hold at FF on the path from `scan_in[3]` in the flow's report, where sign-off read 5.2
+  ps on the layout at `e95ab67`, run record "Release 1.0").
 - The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
 - The second global route of the clock distribution nets sees the layers' blockages but not the
-  other nets' guides, so its M6 and M7 usage is not weighed against theirs; the detailed router
-  resolved it on the layout of record, where 7.5 um of the distribution still detours below M6.
+  other nets' guides, nor rows and columns of M6 and M7 that the supply straps block, where the
+  detailed router took two distribution nets below M6 on the layout of record.
 - The rule of the global router that took 15 branch nets off M6 and M7 under the clock layer
   range was not identified; the flow routes the distribution nets again in its place.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
