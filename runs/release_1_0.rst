@@ -180,8 +180,8 @@ guide file and the grid's stripes, 40 nm spacing, outside the flow); most are sh
 that the router jogs round on M6 and M7, and these two are runs along such a row or column. The
 second route at global routing treats those rows and columns as open, so the next step is
 there: block, for the distribution nets' route, the M6 rows and M7 columns that the strap pairs
-leave without two free tracks, and judge the guides before routing. It was not made in this
-session: a route from global routing takes about 4 h 20 min here with the ECO stage.
+leave without two free tracks, and judge the guides before routing. It has not been made
+yet: a route from global routing takes about 4 h 20 min here with the ECO stage.
 
 A probe of the cell positions was made first and ruled them out as the cause: of all 1,392
 distribution pins, 52% lie under an M6 strap pair and 19% in an M5 strap column (0.1 um margin),
