@@ -305,8 +305,8 @@ refused.
 The ``--release`` run (``-j 4``, beside the plain run) had passed every check it had reached when
 this record was written: lock, rebuilt, size, placement, structure, design, grid, crossings,
 lvs, equiv, macros, power, parasitics, electrical, slack, corners, ir, coverage, routing, bench,
-exceptions, constrained, clocks, sdc, rtl and gatesim, with frozen and antenna N/A, and
-mutants, drc, faults and goals still running after 84 min. It cannot end in a pass while the
+exceptions, constrained, clocks, sdc, rtl, gatesim, mutants, drc and goals, with frozen,
+antenna and levels N/A, and only faults still running after 2 h 4 min. It cannot end in a pass while the
 clock distribution's row stands in the pending list.
 
 Sign-off at e95ab67
