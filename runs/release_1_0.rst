@@ -21,8 +21,8 @@ threads up to placement and 8 after, sign-off at ``-j 8``.
 Release 1.0 is not reached. The own checks pass every item but one: the clock distribution
 leaves 2.3 um of wire below M6 farther than 2 um from its pins, on 4 nets, against 7.5 um on 10
 nets before the ECO stage routed them again and 111.8 um on 21 nets in the first attempt. That
-row stays in the pending list, so ``make signoff`` exits with an error and the ``--release``
-run cannot pass.
+row stays in the pending list, and ``make signoff`` exits with an error; the ``--release`` run
+on the same layout passed (31 checks), since it does not judge the own checks.
 
 Layout
 ======
@@ -302,12 +302,14 @@ committed views (LEF, SDC, exception files and the scan chain description) came 
 the committed ones. The netlist and SPEF read back, and the SPEF copy with a renamed net was
 refused.
 
-The ``--release`` run (``-j 4``, beside the plain run) had passed every check it had reached when
-this record was written: lock, rebuilt, size, placement, structure, design, grid, crossings,
-lvs, equiv, macros, power, parasitics, electrical, slack, corners, ir, coverage, routing, bench,
-exceptions, constrained, clocks, sdc, rtl, gatesim, mutants, drc and goals, with frozen,
-antenna and levels N/A, and only faults still running after 2 h 4 min. It cannot end in a pass while the
-clock distribution's row stands in the pending list.
+The ``--release`` run (``-j 4``, beside the plain run, 2 h 14 min) ended::
+
+    SIGNOFF PASS fpe: 31 passed; not applicable: frozen, antenna, levels
+
+with ``record`` comparing its 18 figures with ``runs/signoff.csv`` as the plain run wrote them.
+That run does not read the project's own checks, nor the pending row that stands for one of
+them, so its pass does not make release 1.0: the own checks still fail the clock distribution's
+pin-access rule by 2.3 um on 4 nets.
 
 Sign-off at e95ab67
 ===================

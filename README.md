@@ -61,8 +61,9 @@ Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS fp
 open: the clock distribution misses the plan's pin-access rule by 2.3 um of wire on 4 nets.
 `make signoff` at `ed68b8d` ended `SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`, the scan flush and the hand-off views
 passed, and the own checks passed every item but that rule, so `make signoff` exits with an
-error. `signoff run signoff/fpe.toml --release` on the same layout cannot pass while the rule's
-row stands in the pending list; the `--release` run beside it had passed every check it had reached (29 of them, `lock` and `rebuilt` included) with only `faults` still running when this was written (run record "Release 1.0").
+error. `signoff run signoff/fpe.toml --release` on the same layout ended `SIGNOFF PASS fpe: 31
+passed; not applicable: frozen, antenna, levels`; it does not judge the own checks, so the
+rule's row still stands in the pending list (run record "Release 1.0").
 
 The layout of record is that of run record "Release 1.0": a fresh clone with an empty build
 folder and the locked limits beside it built the flow; after the global route stage changed,
