@@ -370,8 +370,7 @@ The ``--release`` run (``-j 4``, beside the plain run) had passed every check it
 this record was written: lock, rebuilt, size, placement, structure, design, grid, equiv,
 crossings, lvs, electrical, parasitics, slack, corners, power, exceptions, constrained, clocks,
 sdc, coverage, bench, ir, rtl, routing, macros, gatesim, mutants, drc and goals, with frozen,
-antenna and levels N/A, and faults still running after 2 h 8 min. It cannot end in a pass while the clock distribution's
-row stands in the pending list, and its verdict was not read.
+antenna and levels N/A, and faults still running after 2 h 8 min. Its verdict was not read.
 
 Own checks, scan flush and views at e95ab67
 ===========================================
