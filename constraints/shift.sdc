@@ -8,9 +8,9 @@ create_clock -name stream_clk -period 10000 [get_ports stream_clk]
 set_clock_uncertainty -setup 75 [get_clocks stream_clk]
 set_clock_uncertainty -hold 10 [get_clocks stream_clk]
 
-# Shift mode selects the scan inputs of every flop and the reset bypass of
-# the reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode selects the reset bypass of the reset synchronizers. scan_en is
+# left free, so that its input budget is timed to every scan enable and clock
+# gate test enable, and both shift and capture paths are timed at 100 MHz.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The tester keeps both resets released while the chains shift.

@@ -13,6 +13,8 @@ RESET_SYNCHRONIZER = re.compile(r"u_rst|reset_sync")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 START_UTILIZATION = 53.0
 DIE_RATIO = 1.5
+FROZEN_DIE = [0.0, 0.0, 328.86, 219.24]
+FROZEN_CORE = [2.16, 2.16, 326.70, 217.08]
 MIN_CHANNEL = 14.0
 TAP_REACH = 30.0
 TOP_SIGNAL_LAYER = "M7"
@@ -64,6 +66,8 @@ cells = [inst for inst in instances if not inst.getMaster().isBlock()]
 # outline and utilization
 check(float(settings["FPE_DIE_RATIO"]) == DIE_RATIO and float(settings["FPE_START_UTILIZATION"]) == START_UTILIZATION,
       f"flow settings FPE_DIE_RATIO {settings['FPE_DIE_RATIO']}, FPE_START_UTILIZATION {settings['FPE_START_UTILIZATION']}")
+check(all(abs(a - b) < 1e-6 for a, b in zip(die + core, FROZEN_DIE + FROZEN_CORE)),
+      "die {:.3f} {:.3f} {:.3f} {:.3f}, core {:.3f} {:.3f} {:.3f} {:.3f} um, the outline frozen at RTL freeze".format(*die, *core))
 ratio = (die[2] - die[0]) / (die[3] - die[1])
 check(abs(ratio - DIE_RATIO) < 0.001, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, ratio {ratio:.4f} ({DIE_RATIO})")
 

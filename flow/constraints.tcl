@@ -6,9 +6,10 @@ if {[regexp {not found|no valid objects} $messages]} {
   utl::error FLW 920 "a constraint in $::env(FPE_SDC_FILE) matches nothing"
 }
 
-# The flow leaves scan_en free, so that its buffer tree is built and the
-# shift paths get hold repair. Its setup is bounded by the shift-mode budget
-# (10 ns period less 4 ns input delay), since it only toggles in shift.
+# The functional constraints hold scan_en at 0. The flow leaves it free, so
+# that its buffer tree is built and the shift paths get hold repair, and
+# bounds it by the shift mode's 10 ns period less its 4 ns input budget,
+# against which sign-off times it.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 6000 -from [get_ports scan_en]
 

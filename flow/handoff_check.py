@@ -114,6 +114,14 @@ for view in [view for view in args.views if view.endswith(".lib")]:
     missing = sorted(ports - pins)
     check(ports and not missing, f"{view} has the cell {args.top} with a pin for each of the {len(ports)} ports {missing[:4]}")
 
+# The shift view times the scan enable against both clocks' scan flops.
+for view in [view for view in args.views if view.endswith(".lib") and "shift" in view]:
+    text = read_view(view)
+    pin = re.search(r'\bpin\s*\(\s*"?scan_en"?\s*\)\s*\{(.*?)^    \}', text, re.S | re.M)
+    arcs = set(re.findall(r'related_pin\s*:\s*"?(\w+)"?\s*;\s*timing_type\s*:\s*(\w+)', pin.group(1))) if pin else set()
+    wanted = {(clock, kind) for clock in ("core_clk", "stream_clk") for kind in ("setup_rising", "hold_rising")}
+    check(wanted <= arcs, f"{view} has setup and hold arcs on scan_en to core_clk and stream_clk (found {sorted(arcs)})")
+
 # interface constraints
 for view in [view for view in args.views if view.endswith(".sdc") and not view.endswith("_exceptions.sdc")]:
     text = read_view(view)

@@ -92,7 +92,8 @@ max = 86000
 figure = "bench_snr_db"
 min = 60
 
-# outline at RTL freeze: 3:2 at 53% starting utilization, die 328.86 x 219.24 um
+# outline at RTL freeze: 3:2 at 53% starting utilization, die 328.86 x 219.24 um (72,099.3 um2), held from both sides
 [[goal]]
 figure = "die_area_um2"
+min = 72099
 max = 72100
