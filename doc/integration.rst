@@ -268,7 +268,8 @@ files, masters or instances (run record "Release 1.0").
 Test
 ====
 
-In scan shift ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Chains 0 to
+In scan test ``scan_mode`` is 1, ``scan_en`` is 1 while the chains shift, and both clocks run at
+100 MHz. Chains 0 to
 15 are in the core domain and chains 16 and 17 in the stream domain (west and east islands).
 With ``scan_mode`` high the reset synchronizers pass the raw reset pins, so the tester controls
 reset directly. Every scan flop has only an inverting output, so a chain of odd length returns
@@ -352,7 +353,9 @@ The timing models are written from the constraints without their ``set_driving_c
 drivers count in their place. The models carry the insertion delay of both clock trees and no
 on-chip variation derate, so the top's derates apply to the block's arcs. In the functional
 models ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds
-the scan enable at 0; the shift model times them. ASAP7 has one set of extraction rules, so the
+``scan_en`` and ``scan_mode`` at 0. The shift model has setup and hold arcs on ``scan_en`` and
+``scan_in`` to both clocks, against which the top closes its scan enable and chain inputs.
+``scan_mode`` has no arc in either model, because both modes hold it steady. ASAP7 has one set of extraction rules, so the
 three SPEF files are the same extraction. ``make handoff`` reads ``fpe.v`` and ``fpe_slow.spef``
 back in an OpenSTA session of their own, without the database, and fails on any message of the
 reader or on a driver of a loaded net without parasitics. On the views of record both read back
@@ -372,8 +375,9 @@ exceptions stand in files of their own.
 of each mode for a top that times ``fpe.v`` flat. In the functional mode the crossings into the
 first stage of every synchronizer (35 pins) and the raw resets (``core_rst_n``,
 ``stream_rst_n``) are bounded by 1000 ps without a hold check, and ``scan_en`` and ``scan_mode``
-are held at 0. In the shift mode the crossings keep the same bound, and ``scan_en``,
-``scan_mode``, ``core_rst_n`` and ``stream_rst_n`` are held at 1. The reasons are those of the
+are held at 0. In the shift mode the crossings keep the same bound, and ``scan_mode``,
+``core_rst_n`` and ``stream_rst_n`` are held at 1. ``scan_en`` is free in the shift mode, so
+that its 4.0 ns input budget is timed to every scan enable and clock-gate test enable. The reasons are those of the
 block's own constraints. Every object is a leaf pin named without an instance prefix, and the
 comment above each command gives the number of pins it must find. A port of the block is named
 by the pins that its net drives inside the block, because ``get_ports`` inside an instance

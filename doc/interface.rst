@@ -152,9 +152,9 @@ Stream protocol
 ===============
 
 A beat moves at a ``stream_clk`` edge where valid and ready are both high. A source must hold
-its beat and valid stable until the beat moves. ``in_valid``, ``in_data`` and ``out_ready``
-are registered at the port, and ``in_ready``, ``out_valid`` and ``out_data`` come from
-registers. ``in_ready`` is low for at least one cycle after the last beat of every input packet,
+its beat and valid stable until the beat moves. ``in_valid`` and ``in_data`` are registered at
+the port, ``out_ready`` loads the output register directly, and ``in_ready``, ``out_valid`` and
+``out_data`` come from registers. ``in_ready`` is low for at least one cycle after the last beat of every input packet,
 because the block inspects each header before it accepts it. ``out_valid`` never falls while a
 beat waits.
 
@@ -185,14 +185,14 @@ field gives.
      - payload beats: 4096 for a frame, 7 for a configuration packet
    * - [95:80]
      - frame number
-     - frame header only, returned in the output header
+     - frame header only, ignored in other headers, returned in the output header
    * - [79:23]
      - reserved
      - 0
    * - [22:0]
      - row bound
-     - frame header only: an upper bound of the largest row sum of ``mag_est`` over the
-       frame's 128 rows, 0 for none
+     - frame header only, ignored in other headers: an upper bound of the largest row sum of
+       ``mag_est`` over the frame's 128 rows, 0 for none
 
 ``mag_est(re, im) = max(|re|, |im|) + ceil(min(|re|, |im|) / 2)`` on the 16-bit input
 components. The row bound sets the store shift of pass 1 ("Scarp-FPE design plan", numeric
@@ -282,7 +282,7 @@ The header is followed by 4096 sample beats in raster order and a trailer. Unlis
      - cycles of passes 1, 2, 3 and 4, from the pass's first read to the next first read
        (the drain's for pass 4), saturating at 65,535
 
-An aborted trailer has every field except the status at 0.
+Unlisted trailer bits are 0. An aborted trailer has every field except the status at 0.
 
 Configuration registers
 =======================
@@ -359,4 +359,5 @@ Flags
 ``flag_done`` pulses for one ``core_clk`` cycle when the trailer of a complete output packet is
 written to the output FIFO. The packet leaves the port after the FIFO's crossing, so the pulse
 comes before the sink sees the trailer. ``flag_error`` pulses for one ``core_clk`` cycle for each
-unknown packet header that reaches the parser. Both come from registers.
+unknown packet header that reaches the parser. Two ``flag_error`` pulses are at least three
+``core_clk`` cycles apart. Both come from registers.

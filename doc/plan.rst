@@ -136,13 +136,13 @@ values below are fixed, and the testbench checks them.
    * - pass period (first read to next first read), passes 2, 3 and 4
      -
      - 16,584
-   * - pass period, pass 1 without source stalls
+   * - pass period, pass 1, when no row waits for the input FIFO or the previous frame's drain
      -
      - 16,584
    * - frame period with back-to-back frames
      -
      - 66,336
-   * - drain first read after pass 4 first read
+   * - drain first read after pass 4 first read, or later, once the output FIFO has room for the first line
      -
      - 16,584
    * - admission window ahead of the earliest next pass 1
@@ -168,8 +168,9 @@ sample beats) and the previous frame's drain has started the same line, or no dr
 Pass 1 of a frame therefore never starts before the previous frame's drain, and each row is
 read by the drain before pass 1 rewrites it. Passes 2, 3 and 4 run without waiting. A drain
 line starts when the output FIFO has room for 34 beats (a line, the header and the trailer).
-The drain of a frame starts 16,584 cycles after that frame's pass 4 started, whether or not
-another frame waits, so a single frame and the last frame of a burst are returned.
+The drain of a frame starts 16,584 cycles after pass 4 started, or later, once the output FIFO
+has room for the first line, whether or not another frame waits, so a single frame and the last
+frame of a burst are returned.
 
 The FFT pipeline holds through its own clock gates while no line is in progress and is flushed
 for L cycles after the last line of each pass. The chirp generators run ahead of the data by
@@ -182,8 +183,16 @@ A frame header waits at the input with ``in_ready`` low until the sequencer open
 window, so the next frame does not enter the FIFO while the current one is computed and its
 latency counts from its first accepted beat. The window is open while the engine holds no
 frame, and otherwise from ADMIT cycles before the current frame's drain start until the next
-frame header has been parsed. One frame header is accepted per opening. Configuration packets
-are accepted at any time.
+frame header has been parsed. One frame header is accepted per opening. Only a frame header of
+length 4096 waits for the window. An unknown packet is accepted at once and does not use the
+window, and configuration packets are accepted at any time. A header at a packet boundary is
+accepted at the third ``stream_clk`` edge after it is presented, once the input FIFO has room
+and, for a frame header, the window is open. At the ports, a frame header that waits for the
+window is accepted between 390 and 395 core cycles before the output header of the frame in
+flight leaves, when the header is presented before the window opens and the sink is ready. Both
+ends are ``stream_clk`` edges, so the interval is a whole number of stream cycles: 390 or 392.5
+with no wire delay on the grant and pointer crossings, and up to 395 with the 1 ns that the
+constraints allow each crossing.
 
 Memory and bank map
 ===================
@@ -475,8 +484,9 @@ trip (about 14 ns), which the 20 ns minimum covers.
 Modes and scan
 ==============
 
-The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and ``scan_mode`` are 1 and both
-clocks run at 100 MHz. Every flop except the reset synchronizers is a scan flop with a
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_mode`` is 1 and both clocks run at
+100 MHz. ``scan_en`` is 1 while the chains shift and is timed in that mode against its 4.0 ns
+input budget, so shift and capture paths are both timed there. Every flop except the reset synchronizers is a scan flop with a
 synchronous reset. With ``scan_mode`` high each reset synchronizer passes its raw reset input,
 so the tester controls reset. Chains stay within one clock domain: 16 core chains and 2 stream
 chains (west and east), with 18 ``scan_in`` and 18 ``scan_out`` ports. Clock gates are ICG
@@ -496,11 +506,13 @@ Floorplan
 
 The outline is a 3:2 rectangle at 53% starting utilization (cells and macros over the core).
 The macros take 23,641 um\ :sup:`2` (16 banks of 16.72 x 84 um, 5 register files of
-8.36 x 28 um). The core size is derived by the floorplan script (``flow/outline.tcl``) from the
-synthesized cell area as ``(cells + macros) / 0.53`` on a 3:2 die with a 2.16 um margin. The
-plan's estimate was 6,000 um\ :sup:`2` of cells and a core of about 290 x 193 um. The first
-synthesis at FFT_WIDTH 18 (commit ``c864060``) gave 13,292 um\ :sup:`2` of cells, so the core is
-324.5 x 214.9 um and the die 328.86 x 219.24 um. The larger die widens the band between the
+8.36 x 28 um). The core size was derived at RTL freeze from the synthesized cell area as
+``(cells + macros) / 0.53`` on a 3:2 die with a 2.16 um margin. The plan's estimate was 6,000
+um\ :sup:`2` of cells and a core of about 290 x 193 um. The synthesis at RTL freeze (commit
+``c864060``, FFT_WIDTH 18) gave 13,292 um\ :sup:`2` of cells, so the core is 324.54 x 214.92 um
+(796 rows of 6,010 sites) and the die 328.86 x 219.24 um (72,099 um\ :sup:`2`). The outline is
+frozen there, so the floorplan script (``flow/outline.tcl``) sets it whatever a later synthesis
+gives and only reports the starting utilization against it. The larger die widens the band between the
 bank rows to about 47 um and moves the farthest core clock sinks (the clock pins of the
 north-east banks at the band) to about 430 um from the corner, which adds about 35 ps to the
 clock budget below.
