@@ -16,6 +16,7 @@ include tests/scan/scan.mk
 include tests/units/units.mk
 include tests/memory_map/memory_map.mk
 include tests/gaps/gaps.mk
+include tests/snr/snr.mk
 
 # what CI runs on every landing
 test: model-test units gaps memory-map-check memory-map-test bench coverage mutants xcheck ci-place ci-early
@@ -40,7 +41,7 @@ ci-early:
 
 # The whole sign-off and the project's own checks on the finished layout,
 # side by side. Every part runs, and the target fails if any part does.
-SIGNOFF_PARTS = signoff-run own-checks-final scan-flush-final handoff-final
+SIGNOFF_PARTS = signoff-run own-checks-final scan-flush-final handoff-final snr-weak-chirp
 .PHONY: $(SIGNOFF_PARTS)
 
 signoff: flow

@@ -353,8 +353,9 @@ The timing models are written from the constraints without their ``set_driving_c
 drivers count in their place. The models carry the insertion delay of both clock trees and no
 on-chip variation derate, so the top's derates apply to the block's arcs. In the functional
 models ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the functional mode holds
-``scan_en`` and ``scan_mode`` at 0. The shift model has setup and hold arcs on ``scan_en`` and
-``scan_in`` to both clocks, against which the top closes its scan enable and chain inputs.
+``scan_en`` and ``scan_mode`` at 0. The shift model has setup and hold arcs on ``scan_en`` to both
+clocks and on each ``scan_in`` to its chain's clock, against which the top closes its scan
+enable and chain inputs.
 ``scan_mode`` has no arc in either model, because both modes hold it steady. ASAP7 has one set of extraction rules, so the
 three SPEF files are the same extraction. ``make handoff`` reads ``fpe.v`` and ``fpe_slow.spef``
 back in an OpenSTA session of their own, without the database, and fails on any message of the

@@ -209,10 +209,11 @@ where ``F2`` is the unnormalized forward 2D DFT and ``Cn = exp(j*2*pi*phase_n(r,
 are the chirps with the exact accumulator phases in double precision (``C2`` takes the column
 as its line). The SNR of a frame is ``10*log10( sum|Y|^2 / sum|out*2^E - Y|^2 )``.
 
-The table gives the lowest SNR of each input class over three chirp sets. Rates are given in
-units of 1/256 turn per sample squared, the rate at which a centred chirp reaches half a turn
-per sample at the ends of a 128-sample line. Every set also has random seeds and random low
-bits in every field, so the whole 40-bit range of the accumulators is used.
+Rates are the coefficient a of a centred chirp a (n - 64)^2 turns, in units of 1/256 turn, so
+rate 1 reaches half a turn per sample at the line ends. The line rate and sample rate fields
+carry 2a. Every chirp set also has random seeds and random low bits in every field, so the
+whole 40-bit range of the accumulators is used. The first table gives the lowest SNR of each
+input class over three chirp sets.
 
 .. list-table:: Chirp sets (line rate and sample rate)
    :header-rows: 1
@@ -255,15 +256,12 @@ full-scale corners               46.3    51.8    56.2    62.9    63.9
 full-scale vertical line         49.9    55.3    59.6    64.5    65.2
 =============================  ======  ======  ======  ======  ======
 
-FFT_WIDTH is 18. The width is set to come nearest the planned 50,000 cells without falling
-below the width that holds 60 dB with margin on every required class (the random-phase and
-amplitude images, the plane wave, the focusing hologram and the full-scale corners), and the
-margin is taken as at least 2 dB, to cover chirp sets beyond the three of the table. W = 17
-holds 60 dB with 1.3 dB to spare on the plane wave, and W = 18 with 2.6 dB. The first synthesis
-already exceeds 50,000 cells at W = 16, so the SNR rule alone sets the width. A width above 17
-gains only about 1 dB, because the error is then set by the 16-bit stores and not by the FFT.
+FFT_WIDTH is 18, the widest accepted width. On the three sets of the table W = 17 holds 60 dB
+with 1.3 dB to spare on the plane wave, and W = 18 with 2.6 dB. The first synthesis already
+exceeds 50,000 cells at W = 16, so the SNR rule alone sets the width. A width above 17 gains
+only about 1 dB, because the error is then set by the 16-bit stores and not by the FFT.
 
-The store rule costs most of the margin. The line sum is the coherent worst case, and a line
+The store rule costs most of the SNR. The line sum is the coherent worst case, and a line
 whose values are spread in phase, as every chirped line is, reaches only about 1/sqrt(128) of
 it. Such lines are stored about 3.5 bits below full scale in every pass.
 
@@ -278,8 +276,111 @@ pass 4, which leaves a single non-zero output sample.
 A frame sent without a row bound is stored in pass 1 with the largest shift, W - 9. This suits
 full-scale rows but stores pass 1 one bit lower for every halving of the true largest row sum.
 
-The table is printed by ``python3 model/snr_table.py``, which runs the bit-true model of
-``model/fpe_model`` at every width.
+Chirp sets that miss 60 dB
+--------------------------
+
+The required classes (the random-phase and amplitude images, the plane wave, the focusing
+hologram and the full-scale corners) do not hold 60 dB on every chirp set, and no range of
+rates within -1 to 1 was found over which they do. A weak input chirp leaves the field
+concentrated after the first 2D transform, so a few samples set the store shift of pass 2 and
+the rest are stored with few bits. The second table weakens the input chirp of the near set.
+
+.. list-table:: W = 18, near set with the input line and sample rates weakened to r
+   :header-rows: 1
+
+   * - Input
+     - r = 0
+     - r = 0.1
+     - r = 0.2
+     - r = 0.3
+   * - random-phase image
+     - 67.9
+     - 67.9
+     - 67.9
+     - 67.8
+   * - amplitude image
+     - 57.9
+     - 62.0
+     - 62.0
+     - 62.1
+   * - plane wave
+     - 53.3
+     - 59.8
+     - 59.9
+     - 63.7
+   * - focusing hologram
+     - 84.4
+     - 84.4
+     - 84.5
+     - 84.4
+   * - focusing hologram, phase only
+     - 50.0
+     - 50.0
+     - 50.0
+     - 50.0
+   * - full-scale corners
+     - 65.6
+     - 58.4
+     - 61.4
+     - 61.4
+   * - full-scale vertical line
+     - 73.5
+     - 66.4
+     - 66.2
+     - 66.2
+
+Random chirp sets miss too. Each set below has input line and sample rates on a grid of 0.05
+from -1 to 1, middle and output rates drawn uniformly from -1 to 1, input tilts up to 0.1 turn
+a line, random seeds, and one frame of each required class (the amplitude image of the table and
+a second picture with a large bright area, a random-phase image, a plane wave of random
+frequency, a focusing hologram onto a random sample and a random full-scale corner frame), each
+with its exact row bound. Sets are grouped by the weaker of the two input rates.
+
+.. list-table:: W = 18, 4,410 random chirp sets
+   :header-rows: 1
+
+   * - Weaker input rate
+     - Sets
+     - Every class at 60 dB or more
+     - Lowest SNR (dB)
+     - Class
+   * - 0 to 0.1
+     - 800
+     - 36.8%
+     - 47.0
+     - plane wave
+   * - 0.1 to 0.3
+     - 1,360
+     - 43.3%
+     - 52.4
+     - focusing hologram
+   * - 0.3 to 0.6
+     - 1,440
+     - 92.5%
+     - 50.2
+     - focusing hologram
+   * - 0.6 to 1
+     - 810
+     - 85.7%
+     - 49.2
+     - focusing hologram
+
+The worst figure found is 47.0 dB. At the ports, the testbench case ``weak_chirp`` (input,
+middle and output rates 0.225, -0.225 and -0.325, then 0.15, -0.375 and -0.375) returns
+59.0 dB on an amplitude image and 59.8 dB on a plane wave.
+
+No scaling within 16-bit stores and one block exponent per pass reaches 60 dB at input rate 0.
+With the store shift of every pass chosen in hindsight from that pass's own FFT outputs (the
+best SNR over every shift within one step of the smallest shift that does not clamp, clamping
+allowed), the near set at r = 0 gives 58.2 dB on the amplitude image and 54.8 dB on the plane
+wave (3.3, -7.6). The same search reaches 63 to 76 dB on the random sets checked that the
+store rule leaves between 54.6 and 57.8 dB with strong input chirps, but a pass's outputs are
+not known before its first store, and an input that the chirp focuses reaches the line sum, so
+no rule fixed ahead of the pass can take that gain without risking overflow.
+
+The tables are printed by ``python3 model/snr_table.py`` and ``python3 model/snr_range.py -j 4``
+(the hindsight figures with ``--hindsight``), which run the bit-true model of
+``model/fpe_model``.
 
 Pair write schedule
 ===================
@@ -376,7 +477,9 @@ Model and test cases
      - unit tests of the model (FFT against numpy, CORDIC bound, store bound, bank map, stream
        parser, schedule)
    * - ``python3 model/snr_table.py``
-     - the SNR table above
+     - the SNR tables above
+   * - ``python3 model/snr_range.py -j 4``
+     - the random chirp sets above, and with ``--hindsight`` the best store shifts
    * - ``python3 model/schedule_sweep.py``
      - the schedule figures above
    * - ``python3 model/gen_cases.py``
@@ -428,6 +531,10 @@ written into the case that causes it.
    * - ``store_shift``
      - a sparse frame of four small points whose passes 1 to 3 store at a shift of 0, and a
        frame tuned so that two of its line sums plus 2,048 are exactly powers of two
+   * - ``weak_chirp``
+     - an amplitude image with a large bright area under input, middle and output rates 0.225,
+       -0.225 and -0.325, then a plane wave under 0.15, -0.375 and -0.375, SNR on both. It is
+       run by ``make snr-weak-chirp`` and not by sign-off's bench, and fails on the 60 dB goal
 
 Every case file starts with a comment line beginning with ``//``. ``case.txt`` also gives
 ``errors``, the number of unknown packet headers that the case sends.

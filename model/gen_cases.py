@@ -310,6 +310,16 @@ def build_cases(width):
     for line_sum in (steps.line_sums[0], steps.line_sums[1], steps.line_sums[3]):
         assert store_shift(line_sum ^ 64, width) != store_shift(line_sum, width)
     cases.append(case)
+
+    # weak input chirps leave the field concentrated after the first transform
+    weak = content.configuration((0.225, 0.225), (-0.225, -0.225), (-0.325, -0.325), (0.0, 0.0), 4)
+    case = Case("weak_chirp", width, weak,
+                "weak input chirps: amplitude image with a large bright area, then a plane wave under a second set")
+    case.send(frame(0x0C00, content.amplitude_image(content.second_picture())))
+    case.send(config_packet(content.configuration((0.15, 0.15), (-0.375, -0.375), (-0.375, -0.375), (0.0, 0.0), 5)))
+    case.send(frame(0x0C01, content.plane_wave(-9.23, 20.31)))
+    case.collect(snr=True)
+    cases.append(case)
     return cases
 
 

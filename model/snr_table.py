@@ -54,6 +54,34 @@ def worst_snr():
     return table
 
 
+WEAK_RATES = (0.0, 0.1, 0.2, 0.3)
+
+
+def weak_input_snr(width=18):
+    """Lowest SNR of each class under the near set with its input chirp weakened to each rate."""
+    table = {}
+    for rate in WEAK_RATES:
+        config = content.configuration((rate, rate), (-0.5, -0.5), (0.3, 0.3), (0.0, 0.0), 1)
+        for name, fields in input_classes(config).items():
+            for re, im in fields:
+                figure = snr_db(run_frame(re, im, config, width, content.row_bound(re, im)),
+                                reference(re + 1j * im, config))
+                row = table.setdefault(name, {})
+                row[rate] = min(row.get(rate, np.inf), figure)
+    return table
+
+
+def print_table(table, columns, heading):
+    first = max(len(name) for name in table)
+    rule = "=" * first + "".join("  " + "=" * 6 for _ in columns)
+    print(rule)
+    print("Input".ljust(first) + "".join(heading(column)[:8].rjust(8) for column in columns))
+    print(rule)
+    for name, row in table.items():
+        print(name.ljust(first) + "".join(f"{row[column]:8.1f}" for column in columns))
+    print(rule)
+
+
 def spot_energy():
     """Share of the reference output energy in the brightest sample, per configuration."""
     for name, config in content.configurations().items():
@@ -69,15 +97,10 @@ def main():
     if "--focus" in sys.argv[1:]:
         spot_energy()
         return
-    table = worst_snr()
-    first = max(len(name) for name in table)
-    rule = "=" * first + "".join("  " + "=" * 6 for _ in WIDTHS)
-    print(rule)
-    print("Input".ljust(first) + "".join(f"  W = {w}"[:8].rjust(8) for w in WIDTHS))
-    print(rule)
-    for name, row in table.items():
-        print(name.ljust(first) + "".join(f"{row[w]:8.1f}" for w in WIDTHS))
-    print(rule)
+    print_table(worst_snr(), WIDTHS, lambda width: f"  W = {width}")
+    print()
+    print("W = 18, near set with the input chirp's line and sample rates weakened to r")
+    print_table(weak_input_snr(), WEAK_RATES, lambda rate: f"r = {rate:.1f}")
 
 
 if __name__ == "__main__":

@@ -30,12 +30,24 @@ def picture():
     return image
 
 
+def second_picture():
+    """Amplitude picture in 0..1 with a large bright area: disc, ring, bars and ramp."""
+    y, x = np.mgrid[0:LINE, 0:LINE].astype(np.float64)
+    image = np.zeros((LINE, LINE))
+    radius = np.hypot(x - 70, y - 60)
+    image[radius < 25] = 1.0
+    image[(radius >= 35) & (radius <= 42)] = 0.8
+    image[91:110, (np.arange(LINE) // 8) % 2 == 0] = 0.6
+    image[0:20] = np.maximum(image[0:20], x[0:20] / 127)
+    return image
+
+
 def random_phase_image(rng):
     return quantize(SAMPLE_MAX * picture() * np.exp(2j * np.pi * rng.random((LINE, LINE))))
 
 
-def amplitude_image():
-    return quantize(SAMPLE_MAX * picture() + 0j)
+def amplitude_image(image=None):
+    return quantize(SAMPLE_MAX * (picture() if image is None else image) + 0j)
 
 
 def plane_wave(row_freq=3.3, column_freq=-7.6):

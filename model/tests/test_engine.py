@@ -101,3 +101,20 @@ def test_exponent_matches_reference(width):
     expected = reference(re + 1j * im, config)
     assert snr_db(result, expected) > 45
     assert result.exponent == sum(result.store_shifts) - 4 * (width - 17) - result.drain_shift
+
+
+def test_weak_input_chirp_misses_60_db_with_any_store_shifts():
+    from snr_range import best_in_hindsight
+
+    config = content.configuration((0.0, 0.0), (-0.5, -0.5), (0.3, 0.3), (0.0, 0.0), 1)
+    for re, im in (content.amplitude_image(), content.plane_wave(3.3, -7.6)):
+        assert best_in_hindsight(re, im, config) < 60.0
+
+
+def test_hindsight_search_reaches_the_store_rule():
+    from snr_range import best_in_hindsight
+
+    config = content.configurations()["near"]
+    re, im = content.amplitude_image()
+    rule = snr_db(run_frame(re, im, config, 18, content.row_bound(re, im)), reference(re + 1j * im, config))
+    assert best_in_hindsight(re, im, config) >= rule

@@ -29,12 +29,12 @@ Run records are in `runs/`.
 |---|---|---|---|
 | frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `ed68b8d` |
 | latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `ed68b8d` |
-| output SNR against the double-precision reference | 60 dB or more | 64.5 dB (bench, worst frame); 62.6 dB (model, worst required class) | bench `workload`, release 1.0 run, `ed68b8d`; `model/snr_table.py`, `d1cc8a5` |
+| output SNR against the double-precision reference | 60 dB or more | missed on some chirp sets: 64.5 dB on the bench's workload and 62.6 dB in the model on the three sets of the SNR table, but 59.0 and 59.8 dB at the ports under weak input chirps, and 36.8% to 92.5% of 4,410 random chirp sets by input rate band hold 60 dB on every required class (worst 47.0 dB); at input rate 0 no store shifts reach 60 dB | bench `workload`, release 1.0 run, `ed68b8d`; `make snr-weak-chirp`, `model/snr_table.py` and `model/snr_range.py`, this commit |
 | pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `ed68b8d` |
 | line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `ed68b8d` |
 | mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `ed68b8d` |
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
-| FFT width | 14 to 18 bits, 60 dB with margin | 18 | run record "FFT width from the bit-true model" |
+| FFT width | 14 to 18 bits, 60 dB | 18, the widest accepted; 60 dB is held only on some chirp sets (row above) | run record "FFT width from the bit-true model" |
 | setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +23.8 ps (func, SS, into `u_chirp_out/line_incr[39]`); +195.3 ps at TT, +252.6 ps at FF; shift mode +783.0 ps at SS | `signoff run`, release 1.0 run, `ed68b8d` |
 | hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +15.2 ps (SS), +9.5 ps (TT), +5.1 ps (FF) in both modes; at FF the worst path runs from `u_bank_array/u_queue/fetch_addr[3]` into bank 3's SRAM address (5.2 ps from `scan_in[3]` at `e95ab67`, 4.7 ps from `scan_in[2]` in the first attempt) | `signoff run`, release 1.0 run, `ed68b8d` |
 | core insertion delay at SS | 350 ps | 319.2 ps (433.0 ps on the first pass) | `make own-checks`, release 1.0 run, `ed68b8d` |
@@ -123,6 +123,14 @@ chirp unit (fanout 102, +22.9 ps), did not call for a change.
 
 Known limits and weaknesses:
 
+- Output SNR misses the 60 dB of the requirements on part of the chirp sets, at every width.
+  A weak input chirp leaves the field concentrated after the first transform, so the 16-bit
+  stores of pass 2 lose it. At input rate 0 even the best store shifts chosen in hindsight reach
+  only 58.2 dB (amplitude image) and 54.8 dB (plane wave), so no scaling with one block exponent
+  per pass meets 60 dB there; with strong input chirps the coherent store rule leaves some sets
+  near 50 dB where hindsight shifts would reach over 60, but a rule must be fixed before a pass's
+  outputs are known ("Scarp-FPE numerics", section "Chirp sets that miss 60 dB"). The testbench
+  run `make snr-weak-chirp` fails on this and stands in `signoff/pending`.
 - The design is about twice the planned 50,000 cells at every legal FFT width
   (run record "First synthesis"), so the width was set by the SNR rule alone.
 - A phase-only focusing hologram reaches only 49.9 dB in the model, because the 16-bit output
@@ -177,7 +185,8 @@ Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the machine's sig
 |---|---|
 | `make test` | what CI runs: model tests, unit benches, gap tests, the memory map checks, the bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to that stage in `build/flow`; a stage reruns only when the content of its inputs or an earlier stage changes |
-| `make signoff` | the flow to GDS, then side by side `signoff run` on the whole design, the own checks, the scan flush and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, then side by side `signoff run` on the whole design, the own checks, the scan flush, the hand-off views and `make snr-weak-chirp` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make snr-weak-chirp` | runs the bench on the case `weak_chirp` and holds its two frames to 60 dB; it fails on the design as it is (59.0 and 59.8 dB) |
 | `make own-checks` | clock insertion, skew and slew at SS, TT and FF with the path by segment, the routed rule and layers of the clock distribution, SLVT share, utilization, the ECO stage and the withdrawn macro; `make own-checks-broken` shows the layer check failing on a DEF with a branch net run on M4 and one with a line partly on M5 |
 | `make scan-flush` | shifts every scan chain of the final netlist in Icarus |
 | `make handoff` | builds and checks the hand-off views in `build/handoff`: `fpe.gds`, `fpe.lef`, `fpe.v`, `fpe_pg.v`, `fpe_slow.lib`, `fpe_typical.lib`, `fpe_fast.lib`, `fpe_shift_slow.lib`, `fpe_slow.spef`, `fpe_typical.spef`, `fpe_fast.spef`, `fpe_func.sdc`, `fpe_shift.sdc`, `fpe_func_exceptions.sdc`, `fpe_shift_exceptions.sdc`, `fpe_scan_chains.txt`; reads the netlist and SPEF back, reads the exceptions into a top of two instances, and shows the read-back, the exception check and the scan chain generator failing on altered copies |
