@@ -229,7 +229,7 @@ Power and physical
 The die is 328.86 x 219.24 um with a 2.16 um margin around the core. The supply pins are the
 block's M8 and M9 straps, 1.6 um wide and running the full height: on M9, VSS straps start at
 x = 3.36 um and VDD straps at x = 6.56 um, each at a pitch of 21.6 um, and one more pair stands
-against the east core edge (VSS at x = 319.53 um, VDD at x = 322.73 um). The abstract obstructs M1
+against the east core edge (VSS at x = 319.96 um, VDD at x = 323.16 um). The abstract obstructs M1
 to M7 over the whole block and leaves M8 and M9 to the top. The top feeds the block by landing its
 own M9 straps and bumps on the block's M9 pins, and may run M8 and M9 over the block between
 them. Every M9 pin of each rail should be fed: the block's own drop figures assume the rail held

@@ -912,6 +912,5 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
 set_case_analysis 1 [get_ports {core_rst_n}]
-set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {scan_mode}]
 set_case_analysis 1 [get_ports {stream_rst_n}]

@@ -18,9 +18,6 @@ set_false_path -hold -to [get_pins {u_in_fifo.u_read_closed_sync.stage1_q$_DFF_P
 # core_rst_n, 1 pin that its net drives
 set_case_analysis 1 [get_pins {input376/A}]
 
-# scan_en, 1 pin that its net drives
-set_case_analysis 1 [get_pins {input507/A}]
-
 # scan_mode, 5 pins that its net drives
 set_case_analysis 1 [get_pins {_3024_/A _3025_/A _3277_/A _3305_/B _3327_/B}]
 

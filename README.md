@@ -29,7 +29,7 @@ Run records are in `runs/`.
 |---|---|---|---|
 | frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `ed68b8d` |
 | latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `ed68b8d` |
-| output SNR against the double-precision reference | 60 dB or more | missed on some chirp sets: 64.5 dB on the bench's workload and 62.6 dB in the model on the three sets of the SNR table, but 59.0 and 59.8 dB at the ports under weak input chirps, and 36.8% to 92.5% of 4,410 random chirp sets by input rate band hold 60 dB on every required class (worst 47.0 dB); at input rate 0 no store shifts reach 60 dB | bench `workload`, release 1.0 run, `ed68b8d`; `make snr-weak-chirp`, `model/snr_table.py` and `model/snr_range.py`, this commit |
+| output SNR against the double-precision reference | 60 dB or more | missed on some chirp sets: 64.5 dB on the bench's workload and 62.6 dB in the model on the three sets of the SNR table, but 59.0 and 59.8 dB at the ports under weak input chirps, and 36.8% to 92.5% of 4,410 random chirp sets by input rate band hold 60 dB on every required class (worst 47.0 dB); at input rate 0 no store shifts reach 60 dB | bench `workload`, release 1.0 run, `ed68b8d`; `make snr-weak-chirp`, `model/snr_table.py` and `model/snr_range.py`, `b1ff449` |
 | pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `ed68b8d` |
 | line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `ed68b8d` |
 | mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `ed68b8d` |
@@ -115,8 +115,10 @@ the locked limits beside it.
 ## RTL freeze
 
 The RTL is frozen at the outline of commit `c864060`: a die of 328.86 x 219.24 um (72,099 um2)
-with a core of 324.54 x 214.92 um (69,750 um2) inside a 2.16 um margin. One change has been made
-since, with its reason in the commit (`9b7c7a0`): the line-sum ring is a packed array, so that
+with a core of 324.54 x 214.92 um (69,750 um2) inside a 2.16 um margin. The floorplan script
+sets that outline on every build and reports the starting utilization against it (52.8% at the
+present synthesis), and the floorplan check fails on any other die or core. One RTL change has
+been made since, with its reason in the commit (`9b7c7a0`): the line-sum ring is a packed array, so that
 synthesis and the rtl check name its registers alike (run record "Line-sum ring and the rtl
 check"). The worst setup path of the first full pass, the sequencer's strobe into the pre-FFT
 chirp unit (fanout 102, +22.9 ps), did not call for a change.
