@@ -29,8 +29,9 @@ Clocks
 
 The trees are built inside the block, from its clock pins. The table gives the latest arrival
 at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
-the routed block of run record "Release 1.0" (commit ``ed68b8d``), with the flow's extraction
-and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS. The top's
+the routed block of run record "Frozen outline" (views of commit ``72d8634``), with the flow's
+extraction and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS,
+and the core skew misses its limit on this layout. The top's
 clock budget for six instances counts these delays from each instance's pin.
 
 .. list-table::
@@ -41,15 +42,15 @@ clock budget for six instances counts these delays from each instance's pin.
      - TT insertion / skew
      - FF insertion / skew
    * - ``core_clk``
-     - 319.2 / 71.8 ps
-     - 244.9 / 49.1 ps
-     - 208.0 / 39.4 ps
+     - 319.4 / 91.9 ps
+     - 243.3 / 61.0 ps
+     - 203.9 / 47.2 ps
    * - ``stream_clk``
-     - 271.9 / 37.3 ps
-     - 208.9 / 36.3 ps
-     - 173.7 / 36.0 ps
+     - 272.9 / 35.7 ps
+     - 211.5 / 36.4 ps
+     - 177.9 / 37.9 ps
 
-The worst clock slew at a register clock pin at TT is 53.5 ps on the core tree and 38.4 ps on
+The worst clock slew at a register clock pin at TT is 50.7 ps on the core tree and 39.7 ps on
 the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
 the southeast (output).
 
@@ -236,8 +237,8 @@ them. Every M9 pin of each rail should be fed: the block's own drop figures assu
 at the M9 pins.
 
 Static drop inside the block, with sign-off's workload power and the rail held at every M9 pin,
-is 0.93% (6.5 mV) on VDD and 0.90% on VSS, worst at the FFT delay-line register file at the west edge
-(run record "Release 1.0", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
+is 0.92% (6.5 mV) on VDD and 0.91% on VSS, worst at the FFT delay-line register file at the west edge
+(run record "Frozen outline", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
 processor's 3% per rail the block uses about 0.9% and leaves about 2.1% to the top's grid and
 bumps. The power on the workload at 1.0 GHz is 173.5 mW by sign-off's power check, the macros'
 share being only what their Liberty views state.
@@ -303,7 +304,7 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Release 1.0" (commit ``ed68b8d``).
+it rebuilds. The views of record are those of run record "Frozen outline" (commit ``72d8634``).
 
 .. list-table::
    :header-rows: 1

@@ -421,11 +421,12 @@ leaves no guide below M6 away from a pin. The detailed router still jogged past 
 distribution nets with wire below M6 away from their pins again on their guides, one router
 iteration at a time: a first iteration that routes only the nets without a complete route, then
 repair iterations that rip up only the nets at a violation, all keeping to the guides. On the
-routed layout of run record "Release 1.0" this leaves 2.3 um on 4 nets, no net carries more
-than 1.54 um a pin, and 92.9% of all distribution wire is on M6 and M7. The two largest runs
-left follow guides along M6 rows and M7 columns that a pair of supply straps leaves with under
-two free tracks, where the router takes the layer beneath; the second route at global routing
-is to keep the distribution nets out of such rows and columns, which is not yet done.
+routed layout of run record "Frozen outline" this leaves 13.3 um on 16 nets, one net carries
+2.52 um a pin, and 92.8% of all distribution wire is on M6 and M7, so the rule is missed. On the
+layout of release 1.0 (2.3 um on 4 nets) the two largest runs left followed guides along M6 rows
+and M7 columns that a pair of supply straps leaves with under two free tracks, where the router
+takes the layer beneath; the second route at global routing is to keep the distribution nets
+out of such rows and columns, which is not yet done.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

@@ -125,6 +125,16 @@ Runs
      - 0 after detailed routing; 0 judged markers in sign-off's DRC
      - 14,642
      - "Release 1.0"
+   * - ``base`` frozen outline
+     - ``e2f7dc7`` (flow from an empty build folder), ``72d8634`` (``make signoff``)
+     - GDS, whole sign-off: ``SIGNOFF PASS``; own checks fail core skew (91.9 ps) and the clock distribution's pin-access rule (13.3 um)
+     - +25.9 (sign-off, SS)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0 after detailed routing; 0 judged markers in sign-off's DRC
+     - 14,652
+     - "Frozen outline"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are

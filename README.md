@@ -9,7 +9,7 @@ field over a second stream with a block exponent. The four line passes run throu
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed block of run record "Release 1.0" (north up, 328.86 x 219.24 um). Dark
+The picture shows the routed block of run record "Frozen outline" (north up, 328.86 x 219.24 um). Dark
 grey: the sixteen banks (two rows) and the five register files (input FIFO and FFT delay line at
 the west edge, output FIFO at the southeast corner), with their clock pins in red. Orange: FFT;
 blue: bank array and pair write queue; teal: address generation; brown: block scaling; magenta:
@@ -27,89 +27,78 @@ Run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, release 1.0 run, `ed68b8d` |
-| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, release 1.0 run, `ed68b8d` |
-| output SNR against the double-precision reference | 60 dB or more | missed on some chirp sets: 64.5 dB on the bench's workload and 62.6 dB in the model on the three sets of the SNR table, but 59.0 and 59.8 dB at the ports under weak input chirps, and 36.8% to 92.5% of 4,410 random chirp sets by input rate band hold 60 dB on every required class (worst 47.0 dB); at input rate 0 no store shifts reach 60 dB | bench `workload`, release 1.0 run, `ed68b8d`; `make snr-weak-chirp`, `model/snr_table.py` and `model/snr_range.py`, `b1ff449` |
-| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, release 1.0 run, `ed68b8d` |
-| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, release 1.0 run, `ed68b8d` |
-| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, release 1.0 run, `ed68b8d` |
+| frame period | 67,000 core cycles or fewer | 66,336 by the schedule; 66,338 at the port | bench `workload`, frozen outline run, `72d8634` |
+| latency, first input to last output | 86,000 core cycles or fewer | 83,143 | bench `workload`, frozen outline run, `72d8634` |
+| output SNR against the double-precision reference | 60 dB or more | missed on some chirp sets: 64.5 dB on the bench's workload and 62.6 dB in the model on the three sets of the SNR table, but 59.0 and 59.8 dB at the ports under weak input chirps, and 36.8% to 92.5% of 4,410 random chirp sets by input rate band hold 60 dB on every required class (worst 47.0 dB); at input rate 0 no store shifts reach 60 dB | bench `workload`, frozen outline run, `72d8634`; `make snr-weak-chirp` in the same run; `model/snr_table.py` and `model/snr_range.py`, `b1ff449` |
+| pass cycle counts | every pass as specified | 16,584 for each pass, checked in every trailer | all bench runs, frozen outline run, `72d8634` |
+| line and branch coverage | 90% each | 99.1% of lines, 98.6% of branches | `signoff run`, frozen outline run, `72d8634` |
+| mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | `signoff run`, frozen outline run, `72d8634` |
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
 | FFT width | 14 to 18 bits, 60 dB | 18, the widest accepted; 60 dB is held only on some chirp sets (row above) | run record "FFT width from the bit-true model" |
-| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +23.8 ps (func, SS, into `u_chirp_out/line_incr[39]`); +195.3 ps at TT, +252.6 ps at FF; shift mode +783.0 ps at SS | `signoff run`, release 1.0 run, `ed68b8d` |
-| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +15.2 ps (SS), +9.5 ps (TT), +5.1 ps (FF) in both modes; at FF the worst path runs from `u_bank_array/u_queue/fetch_addr[3]` into bank 3's SRAM address (5.2 ps from `scan_in[3]` at `e95ab67`, 4.7 ps from `scan_in[2]` in the first attempt) | `signoff run`, release 1.0 run, `ed68b8d` |
-| core insertion delay at SS | 350 ps | 319.2 ps (433.0 ps on the first pass) | `make own-checks`, release 1.0 run, `ed68b8d` |
-| core skew at SS | 80 ps | 71.8 ps | `make own-checks`, release 1.0 run, `ed68b8d` |
-| stream skew at SS | 80 ps | 37.3 ps | `make own-checks`, release 1.0 run, `ed68b8d` |
-| clock slew at register pins, TT | 60 ps | 53.5 ps (core), 38.4 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, release 1.0 run, `ed68b8d` |
-| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed by 2.3 um below M6 away from pins on 4 nets (0.9 um at most; 7.5 um on 10 nets before the ECO stage's route, 111.8 um on 21 in the first attempt); 1.54 um a pin at most; 644 of 647 um below M6 is pin access; 92.9% of all distribution wire on M6 and M7 | `make own-checks`, release 1.0 run, `ed68b8d` |
-| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, release 1.0 run, `ed68b8d` |
-| outline | 3:2, 53% starting utilization, die at most 72,100 um2 | 328.86 x 219.24 um, 71,922 um2 by sign-off's count, 55.0% routed | `signoff run` (`goals`), release 1.0 run, `ed68b8d` |
-| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,808 routed without taps and fill | release 1.0 run, `ed68b8d` |
-| static IR drop | 3% per rail | 0.93% VDD (6.5 mV), 0.90% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), release 1.0 run, `ed68b8d` |
-| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), release 1.0 run, `ed68b8d` |
-| routing | no open, short or violation | clean after 7 iterations; `routing` passes: 0 of 104,328 signal nets open, 0 shorts, 693,966 um of wire | `signoff run`, release 1.0 run, `ed68b8d` |
-| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 82,571 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, release 1.0 run, `ed68b8d` |
-| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, release 1.0 run, `ed68b8d` |
-| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, release 1.0 run, `ed68b8d` |
-| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, release 1.0 run, `ed68b8d` |
-| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), release 1.0 run, `ed68b8d` |
-| hand-off views | built and checked | GDS, LEF, netlists, Liberty at SS, TT, FF and shift, SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back, and a SPEF copy with a renamed net is refused; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, release 1.0 run, `ed68b8d` |
+| setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +25.9 ps (func, SS, into `u_chirp_pre/line_incr[36]`); +205.0 ps at TT, +256.4 ps at FF; shift mode +777.3 ps at SS, with `scan_en` timed to 16,153 scan and test enables (+4,767 ps) | `signoff run`, frozen outline run, `72d8634` |
+| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +17.0 ps (SS), +10.3 ps (TT), +4.9 ps (FF) in both modes; the aim is missed by 0.14 ps at FF, on the path from `u_mul_pre.y_im[13]` into the write data of the FFT delay-line register file | `signoff run`, frozen outline run, `72d8634` |
+| core insertion delay at SS | 350 ps | 319.4 ps (433.0 ps on the first pass) | `make own-checks`, frozen outline run, `72d8634` |
+| core skew at SS | 80 ps | missed: 91.9 ps, the earliest register at 227.5 ps below `core_clk_branch101` (71.8 ps on the layout of release 1.0) | `make own-checks`, frozen outline run, `72d8634` |
+| stream skew at SS | 80 ps | 35.7 ps | `make own-checks`, frozen outline run, `72d8634` |
+| clock slew at register pins, TT | 60 ps | 50.7 ps (core), 39.7 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, frozen outline run, `72d8634` |
+| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed: 13.3 um below M6 away from pins on 16 nets (4.4 um at most, on `core_clk_branch101_net`; 2.3 um on 4 nets on the layout of release 1.0) and 2.52 um a pin on that net; 92.8% of all distribution wire on M6 and M7 | `make own-checks`, frozen outline run, `72d8634` |
+| SLVT share | 25% of cells or less | 20.5% | `make own-checks`, frozen outline run, `72d8634` |
+| outline | 3:2, 53% starting utilization, die 72,099 to 72,100 um2 (frozen at RTL freeze) | 328.86 x 219.24 um, 72,099 um2 by sign-off's count; 52.8% starting utilization, 54.9% routed | `signoff run` (`goals`), frozen outline run, `72d8634` |
+| cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,888 routed without taps and fill | frozen outline run, `72d8634` |
+| static IR drop | 3% per rail | 0.92% VDD (6.5 mV), 0.91% VSS, worst at the FFT delay-line register file (map `runs/ir_vdd.png`) | `signoff run` (`ir`), frozen outline run, `72d8634` |
+| power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), frozen outline run, `72d8634` |
+| routing | no open, short or violation | clean after 5 iterations; `routing` passes: 0 of 104,408 signal nets open, 0 shorts, 691,946 um of wire | `signoff run`, frozen outline run, `72d8634` |
+| DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 81,723 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, frozen outline run, `72d8634` |
+| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, frozen outline run, `72d8634` |
+| final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, frozen outline run, `72d8634` |
+| scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, frozen outline run, `72d8634` |
+| high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), frozen outline run, `72d8634` |
+| hand-off views | built and checked | GDS, LEF (SIZE 328.86 BY 219.24), netlists, Liberty at SS, TT, FF and shift (the shift model with setup and hold arcs on `scan_en`), SPEF, SDC of both modes, exceptions of both modes for flat timing, scan chain description, memory map: `handoff_check: PASS`; netlist and SPEF read back, and a SPEF copy with a renamed net is refused; exceptions find all their pins in a top of two instances; `rebuilt` passes (10 of 10 committed views equal) | `make handoff` and `signoff run`, frozen outline run, `72d8634` |
 
 ## Status
 
-Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`), but one item is
-open: the clock distribution misses the plan's pin-access rule by 2.3 um of wire on 4 nets.
-`make signoff` at `ed68b8d` ended `SIGNOFF PASS fpe: 30 passed; not applicable: frozen, antenna, levels, record`, the scan flush and the hand-off views
-passed, and the own checks passed every item but that rule, so `make signoff` exits with an
-error. `signoff run signoff/fpe.toml --release` on the same layout ended `SIGNOFF PASS fpe: 31
-passed; not applicable: frozen, antenna, levels`; it does not judge the own checks, so the
-rule's row still stands in the pending list (run record "Release 1.0").
+Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS fpe: 30 passed;
+not applicable: frozen, antenna, levels, record`), but four items stand in `signoff/pending`,
+so `make signoff` exits with an error:
 
-The layout of record is that of run record "Release 1.0": a fresh clone with an empty build
-folder and the locked limits beside it built the flow; after the global route stage changed,
-`make flow` ran again from global routing, and after the ECO stage changed, from the ECO stage,
-the earlier stages kept by their content stamps; `make signoff` then ran at `ed68b8d`. A second
-fresh clone with an empty build folder rebuilt the clock tree and global route databases
-bit-identical to the layout's; its detailed routing was not run. The flow took 5 h 14 min on
-this machine by its stage times (detailed routing 139 min, the ECO stage 95 min), and peaks at
-40.2 GB at 8 threads in the ECO stage's routing.
+- Output SNR misses 60 dB on part of the chirp sets (`make snr-weak-chirp` reads 59.0 and
+  59.8 dB), and no scaling with 16-bit stores and one block exponent per pass can meet it at
+  weak input chirps (see the known limits below).
+- Core skew at SS is 91.9 ps against the plan's 80 ps. The earliest register hangs below
+  `core_clk_branch101`, a branch of two leaves, and the balance moved with the placement when
+  the outline was restored (71.8 ps on the layout of release 1.0). An ECO that slows that
+  branch's leaves by threshold-voltage swaps, which needs no routing, is the next step.
+- The clock distribution misses the plan's pin-access rule ("Scarp-FPE design plan", section
+  "Clocks"): 13.3 um of wire below M6 away from pins on 16 nets (4.4 um on
+  `core_clk_branch101_net`) after the ECO stage routed 21 nets again on their guides, and
+  2.52 um of access wire a pin on that net against 2 um. 92.8% of all distribution wire is on
+  M6 and M7. On the layout of release 1.0 the cause was guides along M6 rows and M7 columns that
+  the supply straps leave with under two free tracks, which the second route at global routing
+  still treats as open; keeping it out of those rows and columns is the next step there.
+- Hold at FF for flat timing at a top is aimed at 5 ps ("Scarp-FPE design plan", section
+  "Clocks"). Sign-off reads 4.86 ps at FF, from `u_mul_pre.y_im[13]` into the write data of the
+  FFT delay-line register file, so the aim is missed by 0.14 ps. This aim has no pending row,
+  since sign-off's hold limit is 0 ps.
 
-The clock tree meets its targets on the routed layout (core insertion 319.2 ps from 433.0 ps on
-the first pass, skew 71.8 ps, TT clock slew 53.5 ps), the register-file grid holds the drop
-under 1%, and setup and hold are met in both modes at every corner. The ECO stage reads its
-parasitics for each corner, as sign-off times them, repairs hold with seven threshold-voltage
-swaps, and routes the clock distribution nets that the detailed router took below M6 again on
-their guides, one router iteration at a time (run records "ECO stage" and "Release 1.0").
+The layout of record is that of run record "Frozen outline": `make flow` from an empty build
+folder (2 h 45 min on this machine, detailed routing 74 min, the ECO stage 47 min, 38.9 GB at
+8 threads), views committed at `72d8634`, and `make signoff SIGNOFF_FLAGS=--record` at
+`72d8634` (50.6 min). The die is the outline frozen at RTL freeze again, 328.86 x 219.24 um,
+which the locked limits now hold from both sides, and the shift mode times `scan_en` against
+its 4.0 ns budget to 16,153 scan and test enables (+4,767 ps setup, +47.7 ps hold at FF), so
+the shift timing model carries its arcs. The scan flush and the hand-off views passed. The
+layout of release 1.0 (`ed68b8d`), whose die had shrunk with the synthesis, met the skew and
+the 5 ps aim but not the frozen outline. The ECO stage's re-route of the clock distribution
+nets ran in this layout's flow (run records "ECO stage" and "Frozen outline").
 
-What is open stands in `signoff/pending` (the first point below); the other two points are a
-narrow margin and a branch of the flow not yet proven in a run:
+The ECO stage's delay-cell branch does not run in the flow, since the swaps sufficed (20 here),
+and its retry after a pin without an access point (DRT-1231) was not needed; neither has
+completed in a run of the flow. A trial with a 6 ps target ran the delay cells through with the
+router's own schedule (9 delay cells, 18 nets routed again, 43 min, 41.4 GB at 8 threads), but
+that layout was not signed off (run record "ECO stage"). `signoff run --release` was not run on
+this layout.
 
-- The clock distribution runs on M6 and M7 apart from the access to its M1 pins ("Scarp-FPE
-  design plan", section "Clocks"): wire below M6 only within 2 um of a pin of its net, and at
-  most 2 um of it a pin. This rule replaced a 90% share of all distribution wire on M6 and M7,
-  which counted the access to about 1,400 pins. The global router had left 15 branch nets with M4
-  and M5 runs between their pins (111.8 um away from pins on 21 nets in the first attempt); the
-  flow routes the distribution nets again on M6 and M7 alone after the global route stage's
-  repairs, which left 7.5 um on 10 nets, detours of the detailed router. The ECO stage now routes
-  those nets again on their guides with the router's single-step interface (an incremental
-  iteration of 38 min and two repair iterations here, where the router's own schedule had not
-  converged), which leaves 2.3 um on 4 nets: 0.9 um on `core_clk_branch6_net` and 0.5 um on
-  `core_clk_branch86_net`, whose guides run along an M6 row or M7 column that a pair of supply
-  straps leaves with under two free tracks, and 0.6 and 0.3 um on two line nets moved by the
-  repair iterations. No net carries more than 1.54 um a pin, and 92.9% of all distribution wire
-  is on M6 and M7. The next step is at global routing: keep the distribution nets' second route
-  out of the rows and columns that the straps block.
-- Hold at FF for flat timing at a top is aimed at 5 ps, an allowance that the plan keeps for the
-  top ("Scarp-FPE design plan", section "Clocks"). It is met with 0.1 ps to spare: sign-off reads
-  5.1 ps at FF from `u_bank_array/u_queue/fetch_addr[3]` into the address pin of bank 3's SRAM
-  (5.2 ps on the input port path from `scan_in[3]` at `e95ab67`, before the ECO stage's route).
-- The ECO stage's delay-cell branch does not run in the flow, since the swaps sufficed, and its
-  retry after a pin without an access point (DRT-1231) was not needed in the run of record;
-  neither has completed in a run of the flow. A trial with a 6 ps target ran the delay cells
-  through with the router's own schedule (9 delay cells, 18 nets routed again, 43 min, 41.4 GB
-  at 8 threads), but that layout was not signed off (run record "ECO stage").
-
-CI (`make test`) passed in 23 minutes in a trial on a clean clone of `20c65a9` with a copy of
+CI (`make test`) passed in 32 minutes in a trial on a clean clone of `b1ff449` with a copy of
 the locked limits beside it.
 
 ## RTL freeze
@@ -152,15 +141,17 @@ Known limits and weaknesses:
   condition, so the four-state check sees a stuck control register as a missing frame.
 - Paths through the macros are timed on their typical-only views with a doubled derate, and one
   set of extraction rules serves all corners, so the slack near the macros is an estimate.
-- The ECO stage's routing takes about 95 minutes, nearly all of it the router's pin access and
-  one incremental iteration over the whole die; when it fails or is stopped the layout goes on
+- The ECO stage's routing takes 47 to 95 minutes (47 on the layout of record), nearly all of it
+  the router's pin access and one iteration over the whole die for each of its steps; when it fails or is stopped the layout goes on
   with the swaps alone and a note that the own checks report.
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
 - The regions of the core tree are balanced on the tree stage's M5 estimate, which pads the near
-  regions; region 1 carries nine delay buffers (130 ps), and the slowest core path runs through
-  it (run record "Clock tree from the corner").
+  regions; region 1 carries delay buffers, and the slowest core path runs through it (run
+  record "Clock tree from the corner"). The skew moves with the placement (91.9 ps on the
+  layout of record, its earliest register below a branch of two leaves, and 71.8 ps on that of
+  release 1.0).
 - The flow and sign-off reference the input and output budgets to different register clock
   pins, so the flow's port slack differs from sign-off's by several picoseconds (10.8 ps of
   input hold at FF on the path from `scan_in[3]` in the flow's report, where sign-off read 5.2
@@ -169,7 +160,8 @@ Known limits and weaknesses:
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
 - The second global route of the clock distribution nets sees the layers' blockages but not the
   other nets' guides, nor rows and columns of M6 and M7 that the supply straps block, where the
-  detailed router took two distribution nets below M6 on the layout of record.
+  detailed router took two distribution nets below M6 on the layout of release 1.0. Those of the
+  layout of record were not read one by one.
 - The rule of the global router that took 15 branch nets off M6 and M7 under the clock layer
   range was not identified; the flow routes the distribution nets again in its place.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
