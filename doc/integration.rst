@@ -61,8 +61,8 @@ The stream ports are timed against the mean clock arrival at their port register
 delays of 1.1 ns and output delays of 1.0 ns in the 2.5 ns period. The flags are timed against
 ``core_clk`` with 0.5 ns of output delay. Every port assumes a ``BUFx2_ASAP7_75t_R`` driver and a
 10 fF load. The worst slack the block leaves at its ports in the functional mode, with these
-budgets, is (``make port-report`` on the routed block of run record "Release 1.0", the flow's
-extraction, derates of the constraints applied):
+budgets, is (``make port-report`` on the routed block of run record "Frozen outline", the
+flow's extraction, derates of the constraints applied):
 
 .. list-table::
    :header-rows: 1
@@ -73,28 +73,29 @@ extraction, derates of the constraints applied):
      - Output setup
      - Output hold
    * - SS
-     - 894.4 ps
-     - 18.4 ps
-     - 135.9 ps
-     - 133.4 ps
+     - 889.2 ps
+     - 13.2 ps
+     - 100.2 ps
+     - 132.2 ps
    * - TT
-     - 924.0 ps
-     - 13.8 ps
-     - 228.9 ps
-     - 83.9 ps
+     - 924.8 ps
+     - 14.4 ps
+     - 207.4 ps
+     - 76.9 ps
    * - FF
-     - 939.8 ps
-     - 10.8 ps
-     - 281.6 ps
-     - 54.3 ps
+     - 942.8 ps
+     - 6.9 ps
+     - 257.7 ps
+     - 52.9 ps
 
-The worst input hold paths run from ``scan_in`` to the first register of a chain, and the worst
-output setup path ends at ``scan_out``. In the shift mode both scan ports are timed against the
-100 MHz clock. Sign-off extracts the layout afresh and references each port budget to a
-register clock pin of its own choosing, so its hold figures at the ports differ from these: on
-the layout at ``e95ab67`` it read 5.2 ps at FF for the input hold path from ``scan_in[3]`` to
-``u_parser/receive_sample[37]``, where this report read 11.4 ps (10.8 ps on the layout of
-record; run record "Release 1.0"). The block aims at 5 ps of hold at FF as an allowance for the top's flat timing
+The worst input hold paths run from ``scan_in`` to the first register of a chain
+(``u_parser/frame_line[320]``), the worst output setup path ends at ``scan_out[7]`` and the
+worst output hold path at ``flag_error``. In the shift mode both scan ports are timed against
+the 100 MHz clock. Sign-off extracts the layout afresh and references each port budget to a
+register clock pin of its own choosing, so its hold figures at the ports differ from these by
+several picoseconds (on the layout at ``e95ab67`` it read 5.2 ps at FF for an input hold path
+from ``scan_in[3]`` where this report read 11.4 ps). The block aims at 5 ps of hold at FF as an
+allowance for the top's flat timing
 ("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
 no run of the project has timed the block inside a top.
 
