@@ -160,7 +160,11 @@ The earliest core register is clocked through ``core_clk_region13``, ``core_clk_
 (with its derates) shows the clock at 238.9 ps there, while the slowest path of the own report
 runs through region 1's eight delay buffers, ``core_clk_branch8`` and ``core_clk_pad119`` to
 319.4 ps. Release 1.0 read 71.8 ps with the same tree script, so the balance depends on the
-placement, which moved with the outline; how many registers arrive early was not counted.
+placement, which moved with the outline. The arrival of every one of the 14,881 core sinks at
+SS, read in the own report's session (a probe outside the flow), puts only four registers under
+239.4 ps, the arrival that 80 ps of skew allows: two at 227.5 ps on ``core_clk_pad246`` and two
+at 235.6 ps on ``core_clk_pad187``; the next ones arrive at 241.5 ps. Slowing those two leaves
+by about 12 and 4 ps would meet the limit.
 ``core_clk_branch101_net`` is also the
 net with the most wire below M6 away from its pins (4.4 um), left after the ECO stage's route
 on its guides. The clock distribution thus goes from 2.3 um on 4 nets in release 1.0 to 13.3 um
@@ -222,8 +226,9 @@ and FF: input setup 889.2, 924.8 and 942.8 ps, input hold 13.2, 14.4 and 6.9 ps 
 Not run or not judged
 =====================
 
-- The skew and the distribution wire were not repaired. An ECO that slows the leaves of
-  ``core_clk_branch101`` (a threshold-voltage swap needs no routing) and a second route of the
+- The skew and the distribution wire were not repaired. An ECO that slows the leaves
+  ``core_clk_pad246`` and ``core_clk_pad187`` (a threshold-voltage swap needs no routing, if it
+  gives enough delay) and a second route of the
   distribution nets that keeps out of the strap-blocked M6 rows and M7 columns are the next
   steps; neither was tried on this layout.
 - ``signoff run --release`` was not run.

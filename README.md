@@ -66,8 +66,9 @@ so `make signoff` exits with an error:
   weak input chirps (see the known limits below).
 - Core skew at SS is 91.9 ps against the plan's 80 ps. The earliest register hangs below
   `core_clk_branch101`, a branch of two leaves, and the balance moved with the placement when
-  the outline was restored (71.8 ps on the layout of release 1.0). An ECO that slows that
-  branch's leaves by threshold-voltage swaps, which needs no routing, is the next step.
+  the outline was restored (71.8 ps on the layout of release 1.0). Only four registers arrive earlier than the 80 ps allow,
+  on the leaves `core_clk_pad246` (227.5 ps) and `core_clk_pad187` (235.6 ps), so an ECO that
+  slows those two leaves is the next step.
 - The clock distribution misses the plan's pin-access rule ("Scarp-FPE design plan", section
   "Clocks"): 13.3 um of wire below M6 away from pins on 16 nets (4.4 um on
   `core_clk_branch101_net`) after the ECO stage routed 21 nets again on their guides, and
