@@ -373,10 +373,11 @@ No scaling within 16-bit stores and one block exponent per pass reaches 60 dB at
 With the store shift of every pass chosen in hindsight from that pass's own FFT outputs (the
 best SNR over every shift within one step of the smallest shift that does not clamp, clamping
 allowed), the near set at r = 0 gives 58.2 dB on the amplitude image and 54.8 dB on the plane
-wave (3.3, -7.6). The same search reaches 63 to 76 dB on the random sets checked that the
-store rule leaves between 54.6 and 57.8 dB with strong input chirps, but a pass's outputs are
-not known before its first store, and an input that the chirp focuses reaches the line sum, so
-no rule fixed ahead of the pass can take that gain without risking overflow.
+wave (3.3, -7.6). On four of the random sets with strong input chirps that the store rule
+leaves at 54.6 to 57.8 dB, the same search reached 63.9 to 76.5 dB (a probe with the functions
+of ``model/snr_range.py``). A pass's outputs are not known before its first store, however, and
+an input that the chirp focuses reaches the line sum, so no rule fixed ahead of the pass can take
+that gain without risking overflow.
 
 The tables are printed by ``python3 model/snr_table.py`` and ``python3 model/snr_range.py -j 4``
 (the hindsight figures with ``--hindsight``), which run the bit-true model of
