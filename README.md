@@ -58,16 +58,17 @@ Run records are in `runs/`.
 ## Status
 
 Release 1.0 is not reached. The layout of record is signed off (`SIGNOFF PASS fpe: 30 passed;
-not applicable: frozen, antenna, levels, record`), but four items stand in `signoff/pending`,
-so `make signoff` exits with an error:
+not applicable: frozen, antenna, levels, record`), but the first three items below stand in
+`signoff/pending`, so `make signoff` exits with an error, and the fourth is a narrow miss of an
+aim:
 
 - Output SNR misses 60 dB on part of the chirp sets (`make snr-weak-chirp` reads 59.0 and
   59.8 dB), and no scaling with 16-bit stores and one block exponent per pass can meet it at
   weak input chirps (see the known limits below).
 - Core skew at SS is 91.9 ps against the plan's 80 ps. The earliest register hangs below
   `core_clk_branch101`, a branch of two leaves, and the balance moved with the placement when
-  the outline was restored (71.8 ps on the layout of release 1.0). Only four registers arrive earlier than the 80 ps allow,
-  on the leaves `core_clk_pad246` (227.5 ps) and `core_clk_pad187` (235.6 ps), so an ECO that
+  the outline was restored (71.8 ps on the layout of release 1.0). Only four registers arrive
+  earlier than the 80 ps allow, on the leaves `core_clk_pad246` (227.5 ps) and `core_clk_pad187` (235.6 ps), so an ECO that
   slows those two leaves is the next step.
 - The clock distribution misses the plan's pin-access rule ("Scarp-FPE design plan", section
   "Clocks"): 13.3 um of wire below M6 away from pins on 16 nets (4.4 um on
