@@ -75,12 +75,14 @@ FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/fpe/$(FLOW_VARIANT)
 # sign-off still judges the layout.
 eco: route
 	$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_LATE_INPUTS) flow/eco_extract.tcl flow/eco.tcl \
-		flow/eco_clock_nets.py flow/clock_layers.py -- \
-		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt $(FLOW_RESULTS)/5_4_eco_clock_nets.txt $(FLOW_RESULTS)/5_4_eco_swapped.odb; \
+		flow/eco_swaps.tcl flow/eco_hold.tcl flow/eco_clock_nets.py flow/clock_layers.py -- \
+		sh -c 'rm -f $(FLOW_RESULTS)/eco_failed.txt $(FLOW_RESULTS)/5_4_eco_clock_nets.txt $(FLOW_RESULTS)/5_4_eco_swapped.odb \
+			$(FLOW_RESULTS)/5_4_eco_after.spef; \
 		$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		&& $(ECO_CLOCK_NETS) --odb $(FLOW_RESULTS)/5_3_fillcell.odb --def $(FLOW_RESULTS)/5_4_eco_clock_nets.def \
 			--out $(FLOW_RESULTS)/5_4_eco_clock_nets.txt > $(FLOW_LOGS)/5_4_eco_clock_nets.log 2>&1 \
 		&& $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		&& $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
 		&& $(ECO_CLOCK_NETS) --odb $(FLOW_RESULTS)/5_route.odb --def $(FLOW_RESULTS)/5_4_eco_clock_nets_after.def \
 			--out $(FLOW_RESULTS)/5_4_eco_clock_nets_after.txt > $(FLOW_LOGS)/5_4_eco_clock_nets_after.log 2>&1 \
 		|| if [ -f $(FLOW_RESULTS)/5_4_eco_swapped.odb ]; then \
