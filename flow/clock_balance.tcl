@@ -107,6 +107,27 @@ puts [format "clock balance regions: delay step %.1f ps" $step]
 puts [format "clock balance regions: %d regions, %d delay buffers, latest leaf input %.1f ps, earliest region %.1f ps" \
   [llength $regions] $delays $target [tcl::mathfunc::min {*}[dict values $latest]]]
 
+# Delay buffers ahead of a leaf cell's clock input; the new nets are no
+# distribution nets (their names do not match the distribution's), and they
+# carry no rule.
+proc delay_leaf {leaf count} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+  regexp {_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> vt
+  lassign [$leaf getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::leaf_delay_index]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt -load_pins [get_pins [$leaf getName]/$input] \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+      -buffer_name clock_leaf_delay$index -net_name clock_leaf_delay_net$index
+    set net [[$leaf findITerm $input] getNet]
+    $net setSigType CLOCK
+    $net setNonDefaultRule NULL
+  }
+}
+set ::leaf_delay_index 0
+
 # Every register and macro clock pin hangs on one leaf cell (a clock gate or
 # a pad buffer). Leaf nets are routed on M2 and M3, so the smallest size that
 # keeps their slew under the bound is found with M3's resistance. Among the
@@ -189,6 +210,68 @@ foreach clock {core_clk stream_clk} {
     replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]_ASAP7_75t_$vt] 0]
     lappend after [lindex [leaf_state $leaf] 0]
   }
+
+  # A leaf whose fastest size leaves it far from the target (a branch with
+  # few loads near its region, say) cannot be slowed by sizing. Such a leaf
+  # gets delay buffers ahead of its input, of the leaf's own threshold
+  # voltage so that it tracks its leaf over the corners, until its sinks are
+  # within the leaf tolerance of the target. The estimate on M5 reads leaves
+  # 15 to 48 ps later than the routed layout, depending on their place (run
+  # record "Frozen outline"), so the tolerance is a quarter of the skew bound
+  # and the rest is left to that error.
+  set leaf_tolerance 20.0
+  set early {}
+  foreach leaf $leaves {
+    set mean [lindex [leaf_state $leaf] 0]
+    if {$target - $mean > $leaf_tolerance} {
+      lappend early [list $leaf $mean]
+    }
+  }
+  set leaf_delays 0
+  if {[llength $early]} {
+    set earliest_leaf [lindex [lsort -real -index 1 $early] 0]
+    lassign $earliest_leaf first first_mean
+    # the sizes were changed since the last estimate
+    estimate_parasitics -placement
+    delay_leaf $first 1
+    estimate_parasitics -placement
+    set leaf_step [expr {[lindex [leaf_state $first] 0] - $first_mean}]
+    if {$leaf_step < 5.0} {
+      utl::error FLW 952 [format "clock balance %s: a leaf delay buffer adds only %.1f ps" $clock $leaf_step]
+    }
+    set leaf_delays 1
+    # Every leaf is timed before any buffer of the pass is inserted, since
+    # the estimate holds only for the netlist that it was made on.
+    foreach pass {1 2} {
+      set counts {}
+      foreach item $early {
+        set leaf [lindex $item 0]
+        set gap [expr {$target - [lindex [leaf_state $leaf] 0]}]
+        if {$gap > $leaf_tolerance} {
+          lappend counts $leaf [expr {min(8, max(1, int(floor($gap / $leaf_step))))}]
+        }
+      }
+      foreach {leaf count} $counts {
+        delay_leaf $leaf $count
+        incr leaf_delays $count
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "clock balance %s: leaf delay step %.1f ps" $clock $leaf_step]
+  }
+  set final {}
+  set still 0
+  foreach leaf $leaves {
+    set mean [lindex [leaf_state $leaf] 0]
+    lappend final $mean
+    if {$target - $mean > $leaf_tolerance} {
+      incr still
+    }
+  }
+  puts [format "clock balance %s: %d leaves more than %.0f ps before the target, %d delay buffers ahead of them, %d still early, leaf means %.1f to %.1f ps" \
+    $clock [llength $early] $leaf_tolerance $leaf_delays $still \
+    [tcl::mathfunc::min {*}$final] [tcl::mathfunc::max {*}$final]]
+
   puts "clock balance $clock: $unmet leaves over the slew bound at their largest size"
   puts [format "clock balance %s: %d leaves, target %.1f ps, leaf means %.1f to %.1f ps before, %.1f to %.1f ps after" \
     $clock [llength $leaves] $target \
