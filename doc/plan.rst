@@ -342,7 +342,10 @@ Hold is signed off at 0 ps, and the block aims at 5 ps at FF on every path as an
 the top. A top that times its instances flat, from the netlist and the SPEF, extracts the
 boundary nets again and drives the clock ports from its own tree, so it can read hold inside a
 block a few picoseconds worse than the block alone. The 5 ps is an allowance that this plan
-keeps, not a measured figure, since no run of the project times the block inside a top.
+keeps, not a measured figure, since no run of the project times the block inside a top. The
+flow's ECO stage brings hold at FF to 5 ps by threshold-voltage swaps on the extracted layout,
+and makes them once more on the parasitics of its own last route, so that no routing follows the
+last judgement of hold.
 
 The core tree must arrive within 350 ps of insertion and 80 ps of skew at SS, over flops and
 macro clock pins, with a clock slew of at most 60 ps at every register clock pin at TT. The
@@ -381,7 +384,7 @@ the southwest corner. The budget to them, at SS on the present outline, is:
      -
      - about 300 ps
 
-The clock-tree scripts of the flow build the core tree in four steps:
+The clock-tree scripts of the flow build the core tree in five steps:
 
 #. Every sink gets exactly one leaf cell. The 112 clock gates are cloned so that each clone
    drives one group of at most 20 registers spanning at most 25 um, split by location. The
@@ -403,6 +406,12 @@ The clock-tree scripts of the flow build the core tree in four steps:
    Each leaf cell is then sized, first to the smallest size that keeps its sinks' slew under
    65 ps at SS on the worse edge with M3's resistance on the leaf net, and then, from there up, to the size whose
    sinks arrive nearest the latest of the leaves' earliest arrivals.
+#. A leaf whose sinks still arrive more than 20 ps before that target gets ``BUFx4f`` delay
+   buffers of its own threshold voltage ahead of its clock input, as many whole steps as fit
+   in its gap, and is timed again and topped up once. Sizing alone cannot slow a leaf that
+   hangs on a lightly loaded branch near its region buffer. The 20 ps tolerance is a quarter of
+   the skew bound: the estimate on M5 reads leaves 15 to 48 ps later than the routed layout,
+   depending on their place, and the rest of the bound is left to that error.
 
 The cell pins of the distribution are on M1, so each pin is reached from M6 by a via stack
 with short jogs on M2 to M5. The layout keeps this rule: wire of a distribution net below M6
@@ -422,11 +431,14 @@ distribution nets with wire below M6 away from their pins again on their guides,
 iteration at a time: a first iteration that routes only the nets without a complete route, then
 repair iterations that rip up only the nets at a violation, all keeping to the guides. On the
 routed layout of run record "Frozen outline" this leaves 13.3 um on 16 nets, one net carries
-2.52 um a pin, and 92.8% of all distribution wire is on M6 and M7, so the rule is missed. On the
-layout of release 1.0 (2.3 um on 4 nets) the two largest runs left followed guides along M6 rows
-and M7 columns that a pair of supply straps leaves with under two free tracks, where the router
-takes the layer beneath; the second route at global routing is to keep the distribution nets
-out of such rows and columns, which is not yet done.
+2.52 um a pin, and 92.8% of all distribution wire is on M6 and M7, so the rule is missed there.
+The two largest runs left on the layout of release 1.0 followed guides along M6 rows and M7
+columns that a pair of supply straps leaves with under two free tracks, where the router takes
+the layer beneath. For its second route of the distribution nets, the global-route stage
+therefore gives no capacity on M6 or M7 to every global routing cell whose row or column the
+straps leave with under two free tracks, apart from the cell of a distribution pin and its two
+neighbours, so that the nets pass such cells on the other layer and every pin can still leave
+its cell.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and
