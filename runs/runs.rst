@@ -135,6 +135,16 @@ Runs
      - 0 after detailed routing; 0 judged markers in sign-off's DRC
      - 14,652
      - "Frozen outline"
+   * - ``base`` clock repairs
+     - ``936e6dd`` (clock tree), ``2f27d00`` (global routing), from the frozen outline's placement
+     - global routing; no distribution guide along a strap-closed row or column
+     - +0.8 (global-route stage's estimate after its repair, SS)
+     - 0
+     - 157 hold buffers for a 10 ps margin at the stage's estimate
+     - 0
+     - not routed
+     - not read
+     - "Clock repairs at global routing"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are

@@ -66,21 +66,30 @@ aim:
   59.8 dB), and no scaling with 16-bit stores and one block exponent per pass can meet it at
   weak input chirps (see the known limits below).
 - Core skew at SS is 91.9 ps against the plan's 80 ps. The earliest register hangs below
-  `core_clk_branch101`, a branch of two leaves, and the balance moved with the placement when
-  the outline was restored (71.8 ps on the layout of release 1.0). Only four registers arrive
-  earlier than the 80 ps allow, on the leaves `core_clk_pad246` (227.5 ps) and `core_clk_pad187` (235.6 ps), so an ECO that
-  slows those two leaves is the next step.
+  `core_clk_branch101`, a branch of two leaves, which no leaf size could slow (71.8 ps on the
+  layout of release 1.0).
 - The clock distribution misses the plan's pin-access rule ("Scarp-FPE design plan", section
   "Clocks"): 13.3 um of wire below M6 away from pins on 16 nets (4.4 um on
   `core_clk_branch101_net`) after the ECO stage routed 21 nets again on their guides, and
   2.52 um of access wire a pin on that net against 2 um. 92.8% of all distribution wire is on
-  M6 and M7. On the layout of release 1.0 the cause was guides along M6 rows and M7 columns that
-  the supply straps leave with under two free tracks, which the second route at global routing
-  still treats as open; keeping it out of those rows and columns is the next step there.
+  M6 and M7. The guides ran along M6 rows and M7 columns that the supply straps leave with under
+  two free tracks.
 - Hold at FF for flat timing at a top is aimed at 5 ps ("Scarp-FPE design plan", section
   "Clocks"). Sign-off reads 4.86 ps at FF, from `u_mul_pre.y_im[13]` into the write data of the
-  FFT delay-line register file, so the aim is missed by 0.14 ps. This aim has no pending row,
-  since sign-off's hold limit is 0 ps.
+  FFT delay-line register file, so the aim is missed by 0.14 ps: the ECO stage's route of the
+  distribution nets came after its hold swaps. This aim has no pending row, since sign-off's
+  hold limit is 0 ps.
+
+The flow now repairs all three causes, but no layout has been routed with the repairs: the tree
+script gives leaves that sizing leaves early delay buffers ahead of their clock input
+(`936e6dd`), the second route of the distribution nets at global routing keeps out of the M6
+rows and M7 columns that the straps close (`2f27d00`), and the ECO stage makes its hold swaps
+again after its last route (`e03053e`). At global routing the sink arrivals at SS span 32.4 ps
+at the tree's estimate (79.8 ps on the layout of record) and no distribution guide runs along a
+closed row or column (31 before); on a copy of the layout of record the hold step read 4.86 ps
+and then 5.21 ps at FF in its own session (run record "Clock repairs at global routing"). The
+figures of the table above, the views and the hand-off kit are those of the layout of record,
+made before these commits.
 
 The layout of record is that of run record "Frozen outline": `make flow` from an empty build
 folder (2 h 45 min on this machine, detailed routing 74 min, the ECO stage 47 min, 38.9 GB at
@@ -151,9 +160,11 @@ Known limits and weaknesses:
   figure judges the grid.
 - The regions of the core tree are balanced on the tree stage's M5 estimate, which pads the near
   regions; region 1 carries delay buffers, and the slowest core path runs through it (run
-  record "Clock tree from the corner"). The skew moves with the placement (91.9 ps on the
+  record "Clock tree from the corner"). The skew moved with the placement (91.9 ps on the
   layout of record, its earliest register below a branch of two leaves, and 71.8 ps on that of
-  release 1.0).
+  release 1.0). The leaf delays of `936e6dd` hold every leaf within 20 ps of the target at the
+  tree's estimate, but that estimate reads leaves 15 to 48 ps later than the routed layout,
+  depending on their place, and that error is not balanced.
 - The flow and sign-off reference the input and output budgets to different register clock
   pins, so the flow's port slack differs from sign-off's by several picoseconds (10.8 ps of
   input hold at FF on the path from `scan_in[3]` in the flow's report, where sign-off read 5.2
