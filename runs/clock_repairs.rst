@@ -43,6 +43,25 @@ layout each leaf's sinks arrived 15.2 to 48.1 ps earlier after routing than at t
 about 55 ps of routed skew, latest about 318 ps. That is a prediction, not a measurement: the
 routed layout has not been read.
 
+``make own-checks`` on the global-route stage's database (a copy, ``OWN_DIR`` outside the build
+folder; the own clock report estimates from the global routes there) read:
+
+.. code-block:: text
+
+    PASS  core_clk insertion delay 343.7 ps at u_seq/read_slot[2]$_SDFFE_PP0P_/CLK (at most 350 ps)
+    PASS  core_clk skew 60.5 ps between late arrivals, earliest 283.2 ps at u_seq/u_drain/pack_hold[11]$_DFFE_PP_/CLK (at most 80 ps)
+    PASS  stream_clk skew 36.5 ps between late arrivals, earliest 272.4 ps at u_rst_stream.stage2_n$_DFF_PN0_/CLK (at most 80 ps)
+    PASS  core_clk slew at the typical corner 52.5 ps at u_mul_pre.u_re_by_im/factor_held[14]$_DFF_P_/CLK, 0 of 14881 clock pins over (at most 60 ps)
+    FAIL  clock distribution routing could not run: no routed DEF was given, so the rule and layers of the clock distribution were not read
+
+The earliest sinks hang on ``core_clk_pad254``, which is below ``core_clk_branch101`` again and
+has one delay buffer: at the tree's M5 estimate it lay within the 20 ps tolerance, but the
+estimate from the global routes reads it 60 ps before the latest sink. The same reading was
+not made on the frozen outline's global-route database, which the run replaced, so the two
+cannot be compared at this stage. The branch is thus still the one that the tree's estimate
+misjudges most, and balancing on the estimate from the global routes, rather than on M5, is
+the next repair if the routed skew misses.
+
 Clock distribution below M6
 ===========================
 

@@ -84,9 +84,10 @@ The flow now repairs all three causes, but no layout has been routed with the re
 script gives leaves that sizing leaves early delay buffers ahead of their clock input
 (`936e6dd`), the second route of the distribution nets at global routing keeps out of the M6
 rows and M7 columns that the straps close (`2f27d00`), and the ECO stage makes its hold swaps
-again after its last route (`e03053e`). At global routing the sink arrivals at SS span 32.4 ps
-at the tree's estimate (79.8 ps on the layout of record) and no distribution guide runs along a
-closed row or column (31 before); on a copy of the layout of record the hold step read 4.86 ps
+again after its last route (`e03053e`). The sink arrivals at SS span 32.4 ps at the tree's
+estimate (79.8 ps on the layout of record), but the own checks read 60.5 ps of skew on the
+global-route database, the earliest sinks again below `core_clk_branch101`; no distribution
+guide runs along a closed row or column (31 before); on a copy of the layout of record the hold step read 4.86 ps
 and then 5.21 ps at FF in its own session (run record "Clock repairs at global routing"). The
 figures of the table above, the views and the hand-off kit are those of the layout of record,
 made before these commits.
