@@ -4,7 +4,7 @@ Clock repairs at global routing
 
 Run: the clock tree and global-route stages of ``make flow`` in the build folder of run record
 "Frozen outline" (synthesis, floorplan and placement kept by their content stamps), with the
-tree script of ``936e6dd`` and the global-route hook of ``2f27d00``, at 8 threads. The ECO
+tree script of ``936e6dd`` and the global-route hook of ``93905c9``, at 8 threads. The ECO
 stage's hold step after its last route (``e03053e``) was tried on a copy of the routed database
 of run record "Frozen outline". The layout has not been routed, extracted or signed off at
 these commits; the layout of record stays that of run record "Frozen outline".
@@ -73,7 +73,7 @@ cell of a distribution pin and its two neighbours.
    :header-rows: 1
 
    * - Figure (global-route stage log)
-     - ``2f27d00``
+     - ``93905c9``
    * - closed cells
      - M6 17,811 in 171 runs, M7 10,551 in 89 runs
    * - distribution guides along closed rows and columns over two cells or more

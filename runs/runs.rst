@@ -136,7 +136,7 @@ Runs
      - 14,652
      - "Frozen outline"
    * - ``base`` clock repairs
-     - ``936e6dd`` (clock tree), ``2f27d00`` (global routing), from the frozen outline's placement
+     - ``936e6dd`` (clock tree), ``93905c9`` (global routing), from the frozen outline's placement
      - global routing; no distribution guide along a strap-closed row or column
      - +0.8 (global-route stage's estimate after its repair, SS)
      - 0

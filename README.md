@@ -83,7 +83,7 @@ aim:
 The flow now repairs all three causes, but no layout has been routed with the repairs: the tree
 script gives leaves that sizing leaves early delay buffers ahead of their clock input
 (`936e6dd`), the second route of the distribution nets at global routing keeps out of the M6
-rows and M7 columns that the straps close (`2f27d00`), and the ECO stage makes its hold swaps
+rows and M7 columns that the straps close (`93905c9`), and the ECO stage makes its hold swaps
 again after its last route (`e03053e`). The sink arrivals at SS span 32.4 ps at the tree's
 estimate (79.8 ps on the layout of record), but the own checks read 60.5 ps of skew on the
 global-route database, the earliest sinks again below `core_clk_branch101`; no distribution
