@@ -78,7 +78,11 @@ puts "eco: [llength $clock_nets] clock distribution nets with wire below M6 away
 # DRT-1231 stop and 240 after it), and the trial was stopped (run record
 # "ECO stage"). Set route_clock_nets to 0 to leave the nets as routed; the
 # own checks then report them.
-set route_clock_nets 1
+# The routing stays off: on the layout of run record "Clock repairs routed"
+# it left 188 violations after six repair iterations (75 min), and the route
+# on the same guides cannot leave the M6 rows that data wires fill, where the
+# detailed router took the layer beneath. It last ran at 525f87f.
+set route_clock_nets 0
 if {!$route_clock_nets && [llength $clock_nets]} {
   puts "eco: the clock distribution nets are not routed again (route_clock_nets is 0)"
   set clock_nets {}
