@@ -97,7 +97,9 @@ several picoseconds (on the layout at ``e95ab67`` it read 5.2 ps at FF for an in
 from ``scan_in[3]`` where this report read 11.4 ps). The block aims at 5 ps of hold at FF as an
 allowance for the top's flat timing
 ("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
-no run of the project has timed the block inside a top.
+no run of the project has timed the block inside a top. The views of record give 4.86 ps at
+FF (sign-off, from ``u_mul_pre.y_im[13]`` into the write data of the FFT delay-line register
+file), so the top should count on 4.86 ps, not 5 ps, of hold inside the block.
 
 Resets
 ======

@@ -343,9 +343,16 @@ the top. A top that times its instances flat, from the netlist and the SPEF, ext
 boundary nets again and drives the clock ports from its own tree, so it can read hold inside a
 block a few picoseconds worse than the block alone. The 5 ps is an allowance that this plan
 keeps, not a measured figure, since no run of the project times the block inside a top. The
-flow's ECO stage brings hold at FF to 5 ps by threshold-voltage swaps on the extracted layout,
-and makes them once more on the parasitics of its own last route, so that no routing follows the
-last judgement of hold.
+flow's ECO stage brings hold at FF towards 5 ps by threshold-voltage swaps on the extracted
+layout; if it routes anything after them (delay cells for hold under 0 ps), it makes them once
+more on the parasitics of that route, so that no routing follows the last judgement of hold.
+The layout of record gives the top 4.86 ps at FF, from ``u_mul_pre.y_im[13]`` into the write
+data of the FFT delay-line register file (sign-off, run record "Frozen outline"), so the
+allowance stated for it is 4.86 ps, 0.14 ps short of the aim. On the layout routed with the
+clock repairs every internal path holds 5.1 ps or more at FF, but the input path from
+``scan_in[1]`` into its chain's first register holds 3.1 ps (run record "Clock repairs routed"):
+a slower flavour of that scan flop raises the hold requirement of its scan input more than its
+delay, so the swaps cannot lift it, and a delay cell there needs routing.
 
 The core tree must arrive within 350 ps of insertion and 80 ps of skew at SS, over flops and
 macro clock pins, with a clock slew of at most 60 ps at every register clock pin at TT. The
@@ -425,20 +432,20 @@ The global router's clock layer range alone did not hold the rule: it left 15 br
 M4 and M5 runs of up to 11 um between their pins, which the detailed router followed (111.8 um
 of wire away from the pins on 21 nets). Once the global-route stage has made its repairs, the
 flow therefore routes the distribution nets again with M6 and M7 as their only layers, which
-leaves no guide below M6 away from a pin. The detailed router still jogged past a pin's reach on
-10 nets (7.5 um, 3.3 um of M5 on one branch net). The ECO stage therefore routes the
-distribution nets with wire below M6 away from their pins again on their guides, one router
-iteration at a time: a first iteration that routes only the nets without a complete route, then
-repair iterations that rip up only the nets at a violation, all keeping to the guides. On the
-routed layout of run record "Frozen outline" this leaves 13.3 um on 16 nets, one net carries
-2.52 um a pin, and 92.8% of all distribution wire is on M6 and M7, so the rule is missed there.
-The two largest runs left on the layout of release 1.0 followed guides along M6 rows and M7
-columns that a pair of supply straps leaves with under two free tracks, where the router takes
-the layer beneath. For its second route of the distribution nets, the global-route stage
-therefore gives no capacity on M6 or M7 to every global routing cell whose row or column the
-straps leave with under two free tracks, apart from the cell of a distribution pin and its two
-neighbours, so that the nets pass such cells on the other layer and every pin can still leave
-its cell.
+leaves no guide below M6 away from a pin. For that second route the stage also gives no capacity
+on M6 or M7 to every global routing cell whose row or column a pair of supply straps leaves with
+under two free tracks, apart from the cell of a distribution pin and its two neighbours, so that
+the nets pass such cells on the other layer and every pin can still leave its cell. No guide
+then runs along such a row or column.
+
+The detailed router still leaves its guides on a few nets. On the layout of run record "Clock
+repairs routed" it left 13.1 um of wire below M6 away from the pins on 11 nets (3.9 um at most,
+on ``core_clk_branch60_net``), every net within 2 um of access wire a pin (1.21 um at most), and
+93.2% of all distribution wire on M6 and M7, so the rule is missed. Where read, on
+``core_clk_region1_net``, the net runs 3.8 um on M5 under its M7 guide across M6 rows that seven
+data wires fill. Routing the listed nets again on the same guides in the ECO stage does not
+remove that cause and, on this layout, left 188 routing violations, so the ECO stage leaves the
+distribution as routed.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

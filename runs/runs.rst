@@ -145,6 +145,16 @@ Runs
      - not routed
      - not read
      - "Clock repairs at global routing"
+   * - ``base`` clock repairs routed
+     - ``525f87f`` (route, ECO stage failed in its routing), ``84225e7`` (ECO stage, finish), ``3a9f326`` (``make signoff``)
+     - GDS, whole sign-off: ``electrical`` fails on slew at one net (327.1 ps at SS against 320); own checks meet core skew (61.0 ps) and miss the distribution rule (13.1 um on 11 nets)
+     - +7.2 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF, from ``scan_in[1]``)
+     - 0
+     - 0 after detailed routing
+     - 14,655 (own check)
+     - "Clock repairs routed"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are

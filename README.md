@@ -36,12 +36,12 @@ Run records are in `runs/`.
 | control outputs known after reset (four-state) | no X on `in_ready`, `out_valid`, `flag_done`, `flag_error` | none unknown from reset through a whole frame | `make xcheck` (Icarus), `c3f3019` |
 | FFT width | 14 to 18 bits, 60 dB | 18, the widest accepted; 60 dB is held only on some chirp sets (row above) | run record "FFT width from the bit-true model" |
 | setup, routed, every mode and corner | met with extracted parasitics and 5% OCV | +25.9 ps (func, SS, into `u_chirp_pre/line_incr[36]`); +205.0 ps at TT, +256.4 ps at FF; shift mode +777.3 ps at SS, with `scan_en` timed to 16,153 scan and test enables (+4,767 ps) | `signoff run`, frozen outline run, `72d8634` |
-| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +17.0 ps (SS), +10.3 ps (TT), +4.9 ps (FF) in both modes; the aim is missed by 0.14 ps at FF, on the path from `u_mul_pre.y_im[13]` into the write data of the FFT delay-line register file | `signoff run`, frozen outline run, `72d8634` |
+| hold, routed, every mode and corner | met; 5 ps at FF aimed for, for flat timing at the top | +17.0 ps (SS), +10.3 ps (TT), +4.9 ps (FF) in both modes; the aim is missed by 0.14 ps at FF, on the path from `u_mul_pre.y_im[13]` into the write data of the FFT delay-line register file, and the plan and integration notes state 4.86 ps as the allowance; the layout routed with the clock repairs (not signed off) reads +3.1 ps at FF from `scan_in[1]` and 5.1 ps or more on every internal path | `signoff run`, frozen outline run, `72d8634`; `make signoff`, clock repairs routed run, `3a9f326` |
 | core insertion delay at SS | 350 ps | 319.4 ps (433.0 ps on the first pass) | `make own-checks`, frozen outline run, `72d8634` |
-| core skew at SS | 80 ps | missed: 91.9 ps, the earliest register at 227.5 ps below `core_clk_branch101` (71.8 ps on the layout of release 1.0) | `make own-checks`, frozen outline run, `72d8634` |
+| core skew at SS | 80 ps | missed on the layout of record: 91.9 ps, the earliest register at 227.5 ps below `core_clk_branch101`; 61.0 ps (insertion 322.1 ps) on the layout routed with the clock repairs, which sign-off fails on slew | `make own-checks`, frozen outline run, `72d8634`; clock repairs routed run, `3a9f326` |
 | stream skew at SS | 80 ps | 35.7 ps | `make own-checks`, frozen outline run, `72d8634` |
 | clock slew at register pins, TT | 60 ps | 50.7 ps (core), 39.7 ps (stream), no pin over; `clocks` passes | `make own-checks` and `signoff run`, frozen outline run, `72d8634` |
-| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed: 13.3 um below M6 away from pins on 16 nets (4.4 um at most, on `core_clk_branch101_net`; 2.3 um on 4 nets on the layout of release 1.0) and 2.52 um a pin on that net; 92.8% of all distribution wire on M6 and M7 | `make own-checks`, frozen outline run, `72d8634` |
+| clock distribution layers | M6 and M7 apart from pin access: below M6 only within 2 um of a pin, at most 2 um a pin | missed: 13.3 um below M6 away from pins on 16 nets (4.4 um at most, on `core_clk_branch101_net`; 2.3 um on 4 nets on the layout of release 1.0) and 2.52 um a pin on that net; 92.8% of all distribution wire on M6 and M7. The layout routed with the clock repairs: 13.1 um on 11 nets, 1.21 um a pin at most, 93.2% on M6 and M7 | `make own-checks`, frozen outline run, `72d8634`; clock repairs routed run, `3a9f326` |
 | SLVT share | 25% of cells or less | 20.5% | `make own-checks`, frozen outline run, `72d8634` |
 | outline | 3:2, 53% starting utilization, die 72,099 to 72,100 um2 (frozen at RTL freeze) | 328.86 x 219.24 um, 72,099 um2 by sign-off's count; 52.8% starting utilization, 54.9% routed | `signoff run` (`goals`), frozen outline run, `72d8634` |
 | cells | about 50,000 planned | 100,062 at synthesis (93,682 without buffers and ties; `size` passes against the 100,000 that the design description now plans); 101,888 routed without taps and fill | frozen outline run, `72d8634` |
@@ -49,7 +49,7 @@ Run records are in `runs/`.
 | power | reported | 173.5 mW on the workload (macros 126.7 mW by their Liberty views) | `signoff run` (`power`), frozen outline run, `72d8634` |
 | routing | no open, short or violation | clean after 5 iterations; `routing` passes: 0 of 104,408 signal nets open, 0 shorts, 691,946 um of wire | `signoff run`, frozen outline run, `72d8634` |
 | DRC and LVS | no class of error beyond a stock block's | `drc` passes: 0 markers in the judged rules of the kit's deck (258 rules, 146 of 726 windows); 81,723 markers in 18 rules that stock blocks break too, not judged; `lvs` passes (7 of 7) | `signoff run`, frozen outline run, `72d8634` |
-| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS) | `signoff run`, frozen outline run, `72d8634` |
+| electrical | slew and capacitance within limits | `electrical` passes (no pin over the 320 ps slew limit at SS); it fails the layout routed with the clock repairs: 17 pins at SS (327.1 ps), 8 at TT and 26 at FF (333.2 ps) over 320 ps, all loads of one 106-load net of the pair write queue | `signoff run`, frozen outline run, `72d8634`; `make signoff`, clock repairs routed run, `3a9f326` |
 | final netlist against the RTL and the synthesized netlist | proved equal | `equiv` and `rtl` pass; `gatesim` passes 24 of 24 (12 bench cases on the synthesized and the final netlist, from four initial states each) | `signoff run`, frozen outline run, `72d8634` |
 | scan chains | 16 core and 2 stream chains, flushed | 18 chains of 928/929, 196 and 463 flops; the flush of the final netlist passes | `make scan-flush`, frozen outline run, `72d8634` |
 | high-severity review findings caught | each planted and caught | 15 of 15 faults fail their bench run or test; 3 review rows need a layout and are judged by the own clock report | `signoff run` (`faults`), frozen outline run, `72d8634` |
@@ -70,27 +70,36 @@ aim:
   layout of release 1.0).
 - The clock distribution misses the plan's pin-access rule ("Scarp-FPE design plan", section
   "Clocks"): 13.3 um of wire below M6 away from pins on 16 nets (4.4 um on
-  `core_clk_branch101_net`) after the ECO stage routed 21 nets again on their guides, and
-  2.52 um of access wire a pin on that net against 2 um. 92.8% of all distribution wire is on
-  M6 and M7. The guides ran along M6 rows and M7 columns that the supply straps leave with under
-  two free tracks.
+  `core_clk_branch101_net`), and 2.52 um of access wire a pin on that net against 2 um. 92.8%
+  of all distribution wire is on M6 and M7.
 - Hold at FF for flat timing at a top is aimed at 5 ps ("Scarp-FPE design plan", section
   "Clocks"). Sign-off reads 4.86 ps at FF, from `u_mul_pre.y_im[13]` into the write data of the
-  FFT delay-line register file, so the aim is missed by 0.14 ps: the ECO stage's route of the
-  distribution nets came after its hold swaps. This aim has no pending row, since sign-off's
-  hold limit is 0 ps.
+  FFT delay-line register file, so the aim is missed by 0.14 ps, and the plan and the
+  integration notes state 4.86 ps as the allowance that the layout of record gives the top.
+  This aim has no pending row, since sign-off's hold limit is 0 ps.
 
-The flow now repairs all three causes, but no layout has been routed with the repairs: the tree
-script gives leaves that sizing leaves early delay buffers ahead of their clock input
-(`936e6dd`), the second route of the distribution nets at global routing keeps out of the M6
-rows and M7 columns that the straps close (`93905c9`), and the ECO stage makes its hold swaps
-again after its last route (`e03053e`). The sink arrivals at SS span 32.4 ps at the tree's
-estimate (79.8 ps on the layout of record), but the own checks read 60.5 ps of skew on the
-global-route database, the earliest sinks again below `core_clk_branch101`; no distribution
-guide runs along a closed row or column (31 before); on a copy of the layout of record the hold step read 4.86 ps
-and then 5.21 ps at FF in its own session (run record "Clock repairs at global routing"). The
-figures of the table above, the views and the hand-off kit are those of the layout of record,
-made before these commits.
+The flow at this commit no longer makes the layout of record. With the clock repairs (leaf
+delay buffers in the tree script, `936e6dd`; M6 rows and M7 columns that the straps close kept
+from the second global route, `93905c9`) the layout of run record "Clock repairs routed" meets
+the core skew (61.0 ps at SS, insertion 322.1 ps) and the per-pin access bound (1.21 um), and
+leaves 13.1 um of distribution wire below M6 away from pins on 11 nets, after the third
+different attempt on that rule. But `make signoff` fails it: `electrical` finds 17 pins at SS,
+8 at TT and 26 at FF over the 320 ps slew limit (327.1 ps at SS, 333.2 ps at FF), all loads of
+one 106-load net of the pair write queue (`u_bank_array/u_queue/net10913`, driven by the
+placement buffer `place10914`, `BUFx10` LVT), whose routed wire sets the slew. A faster flavour
+of the driver, which needs no routing, brought SS to 317 ps but FF only to 330 ps in the ECO
+stage's session, so the repair needs a buffer on the net with an ECO route, or a new layout;
+neither was made. Every other sign-off check passed on that layout. Its hold at FF is 3.1 ps
+from `scan_in[1]` into the first register of its chain and 5.1 ps or more on every internal
+path. The table above, the views, `runs/signoff.csv` and the integration notes are therefore
+still those of the layout of record, with the second layout's figures named where they differ.
+
+The ECO stage no longer routes the distribution nets again (`84225e7`): on the second layout
+it left 188 violations after six repair iterations (75 min), and the nets' guides already lie
+on M6 and M7, so a route on them cannot remove the cause. The code stays in `flow/eco.tcl`
+(`route_clock_nets`) and last ran in the flow at `525f87f`. The stage's hold step after its
+last route (`flow/eco_hold.tcl`, `e03053e`) runs only when the stage routes, which it did not on
+the second layout.
 
 The layout of record is that of run record "Frozen outline": `make flow` from an empty build
 folder (2 h 45 min on this machine, detailed routing 74 min, the ECO stage 47 min, 38.9 GB at
@@ -103,9 +112,9 @@ layout of release 1.0 (`ed68b8d`), whose die had shrunk with the synthesis, met 
 the 5 ps aim but not the frozen outline. The ECO stage's re-route of the clock distribution
 nets ran in this layout's flow (run records "ECO stage" and "Frozen outline").
 
-The ECO stage's delay-cell branch does not run in the flow, since the swaps sufficed (20 here),
-and its retry after a pin without an access point (DRT-1231) was not needed; neither has
-completed in a run of the flow. A trial with a 6 ps target ran the delay cells through with the
+The ECO stage's delay-cell branch did not run in the flow of the layout of record, since the swaps
+sufficed (20 there); its retry after a pin without an access point (DRT-1231) ran on the second
+layout, three times, in the route that failed. A trial with a 6 ps target ran the delay cells through with the
 router's own schedule (9 delay cells, 18 nets routed again, 43 min, 41.4 GB at 8 threads), but
 that layout was not signed off (run record "ECO stage"). `signoff run --release` was not run on
 this layout.
@@ -153,9 +162,11 @@ Known limits and weaknesses:
   condition, so the four-state check sees a stuck control register as a missing frame.
 - Paths through the macros are timed on their typical-only views with a doubled derate, and one
   set of extraction rules serves all corners, so the slack near the macros is an estimate.
-- The ECO stage's routing takes 47 to 95 minutes (47 on the layout of record), nearly all of it
-  the router's pin access and one iteration over the whole die for each of its steps; when it fails or is stopped the layout goes on
-  with the swaps alone and a note that the own checks report.
+- The ECO stage's routing takes 47 to 95 minutes (47 on the layout of record, 75 on the second
+  layout, where it failed), nearly all of it the router's pin access and one iteration over the
+  whole die for each of its steps; when it fails or is stopped the layout goes on with the swaps
+  alone and a note that the own checks report. It now routes only delay cells for hold under
+  0 ps.
 - The flow's own drop analysis uses default activity at the slow corner and reads about 11%,
   with its worst point in the FFT twiddle ROM (`runs/ir_vdd_flow.png`), so only sign-off's
   figure judges the grid.
@@ -165,17 +176,22 @@ Known limits and weaknesses:
   layout of record, its earliest register below a branch of two leaves, and 71.8 ps on that of
   release 1.0). The leaf delays of `936e6dd` hold every leaf within 20 ps of the target at the
   tree's estimate, but that estimate reads leaves 15 to 48 ps later than the routed layout,
-  depending on their place, and that error is not balanced.
+  depending on their place, and that error is not balanced; the second layout read 61.0 ps
+  routed, its earliest register again below `core_clk_branch101`.
 - The flow and sign-off reference the input and output budgets to different register clock
   pins, so the flow's port slack differs from sign-off's by several picoseconds (10.8 ps of
   input hold at FF on the path from `scan_in[3]` in the flow's report, where sign-off read 5.2
   ps on the layout at `e95ab67`, run record "Release 1.0").
 - The scan flush shifts both domains on one clock edge, so it checks each chain's connection and
   order but would not see a chain that crosses domains. Shift timing is left to sign-off.
-- The second global route of the clock distribution nets sees the layers' blockages but not the
-  other nets' guides, nor rows and columns of M6 and M7 that the supply straps block, where the
-  detailed router took two distribution nets below M6 on the layout of release 1.0. Those of the
-  layout of record were not read one by one.
+- The second global route of the clock distribution nets sees the layers' blockages and the M6
+  rows and M7 columns that the supply straps close, but not the other nets' guides. On the
+  second layout the detailed router left its guides for M5 or M4 on 11 nets; of the three
+  largest runs read, one crosses M6 rows that seven data wires fill at a junction of its net.
+  The other eight nets were not read one by one.
+- The placement stage's repair keeps slew with a 20% margin on its estimate, but the routed
+  wire of one 106-load net of the pair write queue went over the 320 ps limit on the second
+  layout; no stage after placement judges slew on the routed wire before sign-off.
 - The rule of the global router that took 15 branch nets off M6 and M7 under the clock layer
   range was not identified; the flow routes the distribution nets again in its place.
 - The own clock report times the trees without OCV derates. The utilization check has no limit
