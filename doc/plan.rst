@@ -444,8 +444,9 @@ on ``core_clk_branch60_net``), every net within 2 um of access wire a pin (1.21 
 93.2% of all distribution wire on M6 and M7, so the rule is missed. Where read, on
 ``core_clk_region1_net``, the net runs 3.8 um on M5 under its M7 guide across M6 rows that seven
 data wires fill. Routing the listed nets again on the same guides in the ECO stage does not
-remove that cause and, on this layout, left 188 routing violations, so the ECO stage leaves the
-distribution as routed.
+remove that cause and, on that layout, left 188 routing violations, so the ECO stage leaves the
+distribution as routed. The layout of record (run record "Frozen outline") leaves 13.3 um on 16
+nets and 2.52 um a pin on one net.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

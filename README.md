@@ -119,7 +119,7 @@ router's own schedule (9 delay cells, 18 nets routed again, 43 min, 41.4 GB at 8
 that layout was not signed off (run record "ECO stage"). `signoff run --release` was not run on
 this layout.
 
-CI (`make test`) passed in 31 minutes in a trial on a clean clone of `6f52cc5` with a copy of
+CI (`make test`) passed in 39 minutes in a trial on a clean clone of `42560ee` with a copy of
 the locked limits beside it.
 
 ## RTL freeze
