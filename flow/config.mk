@@ -62,11 +62,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
-# Every repair leaves 20% of the slew limit in hand. The enables of the cloned
-# clock gates run far across the core, and sign-off's extraction read their
-# slew up to 22% above the estimate from the global routes (390 ps against
-# 320 ps). Placement repairs too, so the setting is an early one.
+# The placement stage's repair leaves 20% of the slew limit in hand. The
+# enables of the cloned clock gates run far across the core, and sign-off's
+# extraction read their slew up to 22% above the estimate from the global
+# routes (390 ps against 320 ps). Placement repairs too, so the setting is an
+# early one.
 export SLEW_MARGIN = 20
+
+# The global route stage's repair, the last one before detailed routing,
+# leaves 40% (flow/global_route.tcl). On u_bank_array/u_queue/net10913, 106
+# loads within 14 x 19 um on a BUFx10, sign-off's extraction read 327 ps at SS
+# where that stage's estimate read 201 ps, 1.63 times as much; with 40% in
+# hand an estimate of at most 192 ps stands for at most 313 ps at that ratio.
+export FPE_GRT_SLEW_MARGIN = 40
 
 # clock tree, routing and finishing
 include $(FLOW_DIR)/config_late.mk

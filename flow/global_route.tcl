@@ -15,3 +15,7 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # (global_route_post.tcl). The hook is set here so that it belongs to this
 # stage's inputs.
 set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [file normalize [info script]]] global_route_post.tcl]
+
+# The stage's repair after the first global route keeps the larger slew margin
+# that flow/config.mk gives it (FPE_GRT_SLEW_MARGIN).
+set ::env(SLEW_MARGIN) $::env(FPE_GRT_SLEW_MARGIN)
