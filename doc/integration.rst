@@ -29,9 +29,9 @@ Clocks
 
 The trees are built inside the block, from its clock pins. The table gives the latest arrival
 at a register or macro clock pin (insertion delay) and the spread of the late arrivals (skew) on
-the routed block of run record "Frozen outline" (views of commit ``72d8634``), with the flow's
-extraction and without on-chip variation derates. The core limits are 350 ps and 80 ps at SS,
-and the core skew misses its limit on this layout. The top's
+the routed block of run record "Slew margin at global routing" (views of commit ``e5f6f63``),
+with the flow's extraction and without on-chip variation derates. The core limits are 350 ps
+and 80 ps at SS, and both are met on this layout. The top's
 clock budget for six instances counts these delays from each instance's pin.
 
 .. list-table::
@@ -42,15 +42,15 @@ clock budget for six instances counts these delays from each instance's pin.
      - TT insertion / skew
      - FF insertion / skew
    * - ``core_clk``
-     - 319.4 / 91.9 ps
-     - 243.3 / 61.0 ps
-     - 203.9 / 47.2 ps
+     - 322.7 / 59.4 ps
+     - 246.6 / 38.8 ps
+     - 206.4 / 29.9 ps
    * - ``stream_clk``
-     - 272.9 / 35.7 ps
-     - 211.5 / 36.4 ps
-     - 177.9 / 37.9 ps
+     - 272.5 / 40.5 ps
+     - 211.2 / 40.0 ps
+     - 177.6 / 40.5 ps
 
-The worst clock slew at a register clock pin at TT is 50.7 ps on the core tree and 39.7 ps on
+The worst clock slew at a register clock pin at TT is 49.1 ps on the core tree and 39.6 ps on
 the stream tree. The stream clock drives two islands, one at the west edge (input) and one at
 the southeast (output).
 
@@ -61,7 +61,7 @@ The stream ports are timed against the mean clock arrival at their port register
 delays of 1.1 ns and output delays of 1.0 ns in the 2.5 ns period. The flags are timed against
 ``core_clk`` with 0.5 ns of output delay. Every port assumes a ``BUFx2_ASAP7_75t_R`` driver and a
 10 fF load. The worst slack the block leaves at its ports in the functional mode, with these
-budgets, is (``make port-report`` on the routed block of run record "Frozen outline", the
+budgets, is (``make port-report`` on the routed block of run record "Slew margin at global routing", the
 flow's extraction, derates of the constraints applied):
 
 .. list-table::
@@ -73,20 +73,20 @@ flow's extraction, derates of the constraints applied):
      - Output setup
      - Output hold
    * - SS
-     - 889.2 ps
-     - 13.2 ps
-     - 100.2 ps
-     - 132.2 ps
+     - 888.8 ps
+     - 13.4 ps
+     - 114.4 ps
+     - 129.4 ps
    * - TT
-     - 924.8 ps
-     - 14.4 ps
-     - 207.4 ps
-     - 76.9 ps
+     - 924.5 ps
+     - 6.0 ps
+     - 207.2 ps
+     - 83.2 ps
    * - FF
-     - 942.8 ps
-     - 6.9 ps
-     - 257.7 ps
-     - 52.9 ps
+     - 942.5 ps
+     - 4.5 ps
+     - 263.4 ps
+     - 53.3 ps
 
 The worst input hold paths run from ``scan_in`` to the first register of a chain
 (``u_parser/frame_line[320]``), the worst output setup path ends at ``scan_out[7]`` and the
@@ -97,9 +97,12 @@ several picoseconds (on the layout at ``e95ab67`` it read 5.2 ps at FF for an in
 from ``scan_in[3]`` where this report read 11.4 ps). The block aims at 5 ps of hold at FF as an
 allowance for the top's flat timing
 ("Scarp-FPE design plan", section "Clocks"). That allowance is not a measured difference, since
-no run of the project has timed the block inside a top. The views of record give 4.86 ps at
-FF (sign-off, from ``u_mul_pre.y_im[13]`` into the write data of the FFT delay-line register
-file), so the top should count on 4.86 ps, not 5 ps, of hold inside the block.
+no run of the project has timed the block inside a top. The views of record give 4.9 ps at
+FF on the worst path inside the block (sign-off, from ``u_fft/u_line4.g_entry[2].im_q[21]`` to
+``g_entry[3].im_q[21]`` of the FFT's fourth delay line), so the top should count on 4.9 ps, not
+5 ps, of hold inside the block. The input path from ``scan_in[1]`` into its chain's first
+register holds only 3.9 ps at FF against the minimum input delay of the constraints, so the top
+must give ``scan_in`` at least that minimum delay, less 3.9 ps.
 
 Resets
 ======
@@ -241,9 +244,9 @@ at the M9 pins.
 
 Static drop inside the block, with sign-off's workload power and the rail held at every M9 pin,
 is 0.92% (6.5 mV) on VDD and 0.91% on VSS, worst at the FFT delay-line register file at the west edge
-(run record "Frozen outline", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
+(run record "Slew margin at global routing", map ``runs/ir_vdd.png``). Drops of the levels add, so of the
 processor's 3% per rail the block uses about 0.9% and leaves about 2.1% to the top's grid and
-bumps. The power on the workload at 1.0 GHz is 173.5 mW by sign-off's power check, the macros'
+bumps. The power on the workload at 1.0 GHz is 173.7 mW by sign-off's power check, the macros'
 share being only what their Liberty views state.
 
 Placing six instances
@@ -307,7 +310,8 @@ Hand-off views
 with only that corner's standard-cell libraries and the two macro libraries loaded, because a
 session with several corners gives the fast view the slow clock-to-output delays. The text views
 are committed in ``views/`` (``make handoff-commit``), and sign-off compares them with the ones
-it rebuilds. The views of record are those of run record "Frozen outline" (commit ``72d8634``).
+it rebuilds. The views of record are those of run record "Slew margin at global routing"
+(commit ``e5f6f63``).
 
 .. list-table::
    :header-rows: 1

@@ -346,13 +346,12 @@ keeps, not a measured figure, since no run of the project times the block inside
 flow's ECO stage brings hold at FF towards 5 ps by threshold-voltage swaps on the extracted
 layout; if it routes anything after them (delay cells for hold under 0 ps), it makes them once
 more on the parasitics of that route, so that no routing follows the last judgement of hold.
-The layout of record gives the top 4.86 ps at FF, from ``u_mul_pre.y_im[13]`` into the write
-data of the FFT delay-line register file (sign-off, run record "Frozen outline"), so the
-allowance stated for it is 4.86 ps, 0.14 ps short of the aim. On the layout routed with the
-clock repairs every internal path holds 5.1 ps or more at FF, but the input path from
-``scan_in[1]`` into its chain's first register holds 3.1 ps (run record "Clock repairs routed"):
-a slower flavour of that scan flop raises the hold requirement of its scan input more than its
-delay, so the swaps cannot lift it, and a delay cell there needs routing.
+The layout of record gives the top 4.9 ps at FF on its worst path inside the block, from
+``u_fft/u_line4.g_entry[2].im_q[21]`` to ``g_entry[3].im_q[21]`` (sign-off, run record "Slew
+margin at global routing"), so the allowance stated for it is 4.9 ps, short of the aim. The
+input path from ``scan_in[1]`` into its chain's first register holds 3.9 ps there: a slower
+flavour of that scan flop raises the hold requirement of its scan input more than its delay, so
+the swaps cannot lift it, and a delay cell there needs routing.
 
 The core tree must arrive within 350 ps of insertion and 80 ps of skew at SS, over flops and
 macro clock pins, with a clock slew of at most 60 ps at every register clock pin at TT. The
@@ -438,15 +437,14 @@ under two free tracks, apart from the cell of a distribution pin and its two nei
 the nets pass such cells on the other layer and every pin can still leave its cell. No guide
 then runs along such a row or column.
 
-The detailed router still leaves its guides on a few nets. On the layout of run record "Clock
-repairs routed" it left 13.1 um of wire below M6 away from the pins on 11 nets (3.9 um at most,
-on ``core_clk_branch60_net``), every net within 2 um of access wire a pin (1.21 um at most), and
-93.2% of all distribution wire on M6 and M7, so the rule is missed. Where read, on
-``core_clk_region1_net``, the net runs 3.8 um on M5 under its M7 guide across M6 rows that seven
-data wires fill. Routing the listed nets again on the same guides in the ECO stage does not
-remove that cause and, on that layout, left 188 routing violations, so the ECO stage leaves the
-distribution as routed. The layout of record (run record "Frozen outline") leaves 13.3 um on 16
-nets and 2.52 um a pin on one net.
+The detailed router still leaves its guides on a few nets. On the layout of record (run record
+"Slew margin at global routing") it left 10.5 um of wire below M6 away from the pins on 12 nets
+(3.8 um at most, on ``core_clk_region1_net``), every net within 2 um of access wire a pin
+(1.21 um at most), and 93.3% of all distribution wire on M6 and M7, so the rule is missed. On
+the layout of run record "Clock repairs routed", where it was read, ``core_clk_region1_net``
+runs 3.8 um on M5 under its M7 guide across M6 rows that seven data wires fill. Routing the
+listed nets again on the same guides in the ECO stage does not remove that cause and, on that
+layout, left 188 routing violations, so the ECO stage leaves the distribution as routed.
 
 The stream clock has pads only, grouped by island with the same bounds, and the tree builder
 balances its port net to them. The flow estimates clock wires on M5 until global routing, and

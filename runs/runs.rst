@@ -155,6 +155,16 @@ Runs
      - 0 after detailed routing
      - 14,655 (own check)
      - "Clock repairs routed"
+   * - ``base`` slew margin at global routing
+     - ``1e34e29`` (``make flow`` from an empty build folder), ``e5f6f63`` (views, ``make signoff SIGNOFF_FLAGS=--record``)
+     - GDS, whole sign-off: ``SIGNOFF PASS`` (worst slew 259.3 ps at SS); own checks meet core skew (59.4 ps) and miss the distribution rule (10.5 um on 12 nets)
+     - +13.7 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF, from ``scan_in[1]``)
+     - 0
+     - 0 after detailed routing
+     - 14,696 (sign-off)
+     - "Slew margin at global routing"
 
 Timing is at the slow corner (hold of the first full pass at FF), with ideal clocks up to
 detailed placement and sign-off's extraction for the first full pass. Model and test runs that decided something are
